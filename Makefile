@@ -41,12 +41,12 @@ endef
 $(eval $(call content_key,synth,$(SECTOR_RTL) designs/spf_sector.json flow/spf_sector/config.mk constraints/spf_sector.sdc))
 $(eval $(call content_key,floorplan,$(SECTOR_KEYS)/synth.key flow/scripts/tracks.tcl flow/scripts/routing_layers.tcl \
   flow/scripts/scan_replace.tcl flow/scripts/sector_pins.tcl flow/scripts/sector_macros.tcl flow/scripts/sector_pdn.tcl))
-$(eval $(call content_key,global_place,$(SECTOR_KEYS)/floorplan.key flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl \
+$(eval $(call content_key,global_place,$(SECTOR_KEYS)/floorplan.key flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl flow/scripts/sector_global_place.tcl \
   flow/scripts/placement.tcl))
 $(eval $(call content_key,place,$(SECTOR_KEYS)/global_place.key flow/scripts/placement_report.tcl))
-$(eval $(call content_key,abstract,$(SECTOR_KEYS)/final.key flow/scripts/sector_abstract.tcl flow/spf_sector/metal5_band.tcl constraints/spf_sector.sdc))
+$(eval $(call content_key,abstract,$(SECTOR_KEYS)/final.key flow/scripts/sector_abstract.tcl flow/spf_sector/bands.tcl constraints/spf_sector.sdc))
 $(eval $(call content_key,cts,$(SECTOR_KEYS)/place.key flow/scripts/sector_cts.tcl flow/scripts/sector_report.tcl))
-$(eval $(call content_key,global_route,$(SECTOR_KEYS)/cts.key flow/scripts/sector_route_layers.tcl flow/spf_sector/metal5_band.tcl \
+$(eval $(call content_key,global_route,$(SECTOR_KEYS)/cts.key flow/scripts/sector_route_layers.tcl flow/spf_sector/bands.tcl \
   flow/scripts/sector_route_report.tcl))
 $(eval $(call content_key,route,$(SECTOR_KEYS)/global_route.key))
 $(eval $(call content_key,final,$(SECTOR_KEYS)/route.key))
@@ -319,7 +319,7 @@ ci-function-sector:
 SECTOR_EARLY_VIEWS := $(SECTOR_WORK)/early_views
 TOP_EARLY_WORK := $(abspath $(CI_OUT)/spf_top_synth)
 $(SECTOR_EARLY_VIEWS)/spf_sector.lef: $(SECTOR_RESULTS)/3_place.odb $(SECTOR_KEYS)/place.key \
-  flow/scripts/sector_abstract.tcl flow/spf_sector/metal5_band.tcl constraints/spf_sector.sdc
+  flow/scripts/sector_abstract.tcl flow/spf_sector/bands.tcl constraints/spf_sector.sdc
 	@echo "sector: views of the placed partition"
 	@mkdir -p $(SECTOR_EARLY_VIEWS)
 	for view in slow typ fast lef; do \

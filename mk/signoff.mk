@@ -67,7 +67,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build_sector,$(MAKE) --no-print-directory sector-final sector-abstract)
-	$(call signoff_step,build_top,$(MAKE) --no-print-directory top-final)
+	$(call signoff_step,build_top,$(MAKE) --no-print-directory top-final top-abstract)
 	$(call signoff_step,spf_sector,signoff run signoff/spf_sector.toml -j $(NUM_CORES))
 	$(call signoff_verdict,spf_sector)
 	$(call signoff_step,spf_top,signoff run signoff/spf_top.toml -j $(NUM_CORES))

@@ -28,6 +28,23 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Register fields
+# The partition's registers are word-addressed and no field is wider than
+# 26 bits (the interface description's register map), so the byte-lane
+# address bits and the data bits above the widest field are never read,
+# and the return bits above it are zero. Bits 14 and 15 of a write fall
+# between the tolerance table's two fields and no other register uses them.
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[26]", "cfg_wdata[27]",
+  "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "word addressing, and write data bits that no register field holds"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "read data bits above the widest register field read as zero"
+
 # Bin banks
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

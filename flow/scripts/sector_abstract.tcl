@@ -29,68 +29,96 @@ if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $results/spf_sector.lef
   puts "sector_abstract: wrote $results/spf_sector.lef"
 
-  # Open the Metal5 bands to the top
+  # Open the bands to the top
   # The partition routes no signal on Metal5 within a band along its north
-  # and south edges, so the top can run its strips' wires over it
-  # there, between the supply straps, which are pins. The bloated Metal5
+  # and south edges, and none on Metal4 within a narrower one, so the top can
+  # run its strips' wires over it there. Metal5's supply straps are pins;
+  # Metal4's straps and their vias are kept as obstructions. Each bloated
   # obstruction is cut back to the middle, and every signal shape that the
-  # router still put on Metal5 in a band is kept as an obstruction of its own.
+  # router still put on the layer in a band is kept as an obstruction of its
+  # own.
+  source [file join [file dirname [info script]] .. spf_sector bands.tcl]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  source [file join [file dirname [info script]] .. spf_sector metal5_band.tcl]
-  set band [expr {round($sector_metal5_band * $dbu)}]
-  set low [expr {[$die yMin] + $band}]
-  set high [expr {[$die yMax] - $band}]
-  set kept {}
   set spacing [expr {round(0.6 * $dbu)}]
-  set metal5 [[ord::get_db_tech] findLayer Metal5]
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    # Collect the net's Metal5 points and via landings inside a band
-    set xs {}
-    set ys {}
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
-        set via [$decoder getTechVia]
-        set on5 [expr {[$via getTopLayer] eq $metal5 || [$via getBottomLayer] eq $metal5}]
-      } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-        set on5 [expr {[$decoder getLayer] eq $metal5}]
-      } else {
-        continue
-      }
-      if {!$on5} continue
-      lassign [$decoder getPoint] x y
-      if {$y >= $low && $y <= $high} continue
-      lappend xs $x
-      lappend ys $y
-    }
-    if {[llength $xs] == 0} continue
-    lappend kept [format "     RECT  %.3f %.3f %.3f %.3f ;" \
-      [expr {([tcl::mathfunc::min {*}$xs] - $spacing) / double($dbu)}] \
-      [expr {([tcl::mathfunc::min {*}$ys] - $spacing) / double($dbu)}] \
-      [expr {([tcl::mathfunc::max {*}$xs] + $spacing) / double($dbu)}] \
-      [expr {([tcl::mathfunc::max {*}$ys] + $spacing) / double($dbu)}]]
+  proc rect {x1 y1 x2 y2} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$x1 / double($dbu)}] \
+      [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
   }
   set file [open $results/spf_sector.lef]
   set lef [read $file]
   close $file
-  set pattern {(\n    LAYER Metal5 ;\n     RECT  )(\S+) (\S+) (\S+) (\S+) ;}
-  if {![regexp $pattern $lef match head x1 y1 x2 y2]} {
-    error "sector_abstract: no Metal5 obstruction in the abstract"
+  foreach {name south north} $sector_bands {
+    set low [expr {[$die yMin] + round($south * $dbu)}]
+    set high [expr {[$die yMax] - round($north * $dbu)}]
+    set layer [[ord::get_db_tech] findLayer $name]
+    set kept {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        # Supply straps and vias on the layer, clipped to the bands
+        if {$name eq "Metal5"} continue
+        foreach swire [$net getSWires] {
+          foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+              set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+              if {[$via getTopLayer] ne $layer && [$via getBottomLayer] ne $layer} continue
+            } elseif {[$sbox getTechLayer] ne $layer} {
+              continue
+            }
+            foreach {y1 y2} [list [$die yMin] $low $high [$die yMax]] {
+              set b1 [expr {max([$sbox yMin], $y1)}]
+              set b2 [expr {min([$sbox yMax], $y2)}]
+              if {$b1 < $b2} {
+                lappend kept [rect [$sbox xMin] $b1 [$sbox xMax] $b2]
+              }
+            }
+          }
+        }
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      # Collect the net's points and via landings on the layer inside a band
+      set xs {}
+      set ys {}
+      $decoder begin $wire
+      while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+          set via [$decoder getTechVia]
+          set on [expr {[$via getTopLayer] eq $layer || [$via getBottomLayer] eq $layer}]
+        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+          set on [expr {[$decoder getLayer] eq $layer}]
+        } else {
+          continue
+        }
+        if {!$on} continue
+        lassign [$decoder getPoint] x y
+        if {$y >= $low && $y <= $high} continue
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[llength $xs] == 0} continue
+      lappend kept [rect [expr {[tcl::mathfunc::min {*}$xs] - $spacing}] \
+        [expr {[tcl::mathfunc::min {*}$ys] - $spacing}] \
+        [expr {[tcl::mathfunc::max {*}$xs] + $spacing}] \
+        [expr {[tcl::mathfunc::max {*}$ys] + $spacing}]]
+    }
+    set pattern "(\n    LAYER $name ;\n     RECT  )(\\S+) (\\S+) (\\S+) (\\S+) ;"
+    if {![regexp $pattern $lef match head x1 y1 x2 y2]} {
+      error "sector_abstract: no $name obstruction in the abstract"
+    }
+    set middle [format "%s%s %.3f %s %.3f ;" $head $x1 [expr {$low / double($dbu)}] $x2 [expr {$high / double($dbu)}]]
+    if {[llength $kept] > 0} {
+      append middle "\n" [join $kept "\n"]
+    }
+    set lef [string map [list $match $middle] $lef]
+    puts "sector_abstract: $name open within $south um of the south edge and $north um of the north edge, [llength $kept] shapes kept there"
   }
-  set middle [format "%s%s %.3f %s %.3f ;" $head $x1 [expr {$low / double($dbu)}] $x2 [expr {$high / double($dbu)}]]
-  if {[llength $kept] > 0} {
-    append middle "\n" [join $kept "\n"]
-  }
-  set lef [string map [list $match $middle] $lef]
   set file [open $results/spf_sector.lef w]
   puts -nonewline $file $lef
   close $file
-  puts "sector_abstract: Metal5 open within $sector_metal5_band um of the north and south edges, [llength $kept] signal shapes kept there"
 
   # Write the pin order
   # Pins are listed by edge, west to east along the north and south edges,

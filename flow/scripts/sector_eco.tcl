@@ -54,6 +54,12 @@ foreach net [$block getNets] {
 remove_fillers
 source [file join [file dirname [info script]] sector_route_layers.tcl]
 global_route -start_incremental
+
+# Repair slew and capacitance on the routed wires
+# Buffers placed before routing can end up driving a detour of the router,
+# up to 0.32 pF on a sg13g2_buf_1 at the bank arbiters (run sector-r4).
+repair_design -verbose
+
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement

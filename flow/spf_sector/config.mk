@@ -88,7 +88,7 @@ export PDN_TCL = $(PROJECT_SCRIPTS)/sector_pdn.tcl
 # Chains are stitched and tie cells shared by location once the cells have
 # a rough place.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/tie_share.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/sector_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_SCRIPTS)/placement.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -143,6 +143,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 # off and puts antenna diodes at the partitions' pins.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_report.tcl
+# The strips reach no overflow in the stock 30 rounds, and did in 60 (run
+# top-r2).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed routing and fill
