@@ -1,5 +1,34 @@
 # Partition timing repair after the clock tree
 
+# Move each clock gate's root buffer beside the gate
+# The tree builder puts the root buffer of a gated branch at its sinks, so
+# the gate, the kit's only size, drove the whole wire to it: 0.25 pF and
+# 1.5 ns at the slow corner in the bin writer (run sector-r5 at global
+# route, 1.99 ns of register clock spread). The buffer is legalized with the
+# repair buffers below.
+set block [ord::get_db_block]
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match clkbuf_* [[lindex $loads 0] getName]]} continue
+  lassign [$gate getLocation] x y
+  set buffer [lindex $loads 0]
+  $buffer setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+detailed_placement
+estimate_parasitics -placement
+puts "sector_cts: moved $moved gated root buffers beside their gates"
+
 # Count the port budgets from the built tree
 # The SDC times every port from the mean clock arrival at the registers,
 # which it can only find once the tree is built and it is read again. The

@@ -254,12 +254,28 @@ set core_mean [mean_arrival $handshake slow]
 lassign [dict get $taps axi] axi_tap axi_pins
 set axi_offset [expr {[mean_arrival [sample $axi_pins] slow] - [pin_arrival "[$axi_tap getName]/A" slow]}]
 puts [format "top_cts: %d core-side handshake registers at %.3f ns (slow)" [llength $handshake] $core_mean]
-pad_taps [dict create $axi_tap [expr {$core_mean - $axi_offset}]]
+set axi_goal [expr {$core_mean - $axi_offset}]
+pad_taps [dict create $axi_tap $axi_goal]
 
 # Legalize the delay cells
 detailed_placement
 global_connect
 estimate_parasitics -placement
+
+# Correct the axi_clk goal by what the registers see
+# Legalizing the stacked delay cells moves them off the tap, and a delay
+# cell's slow edge also slows the tap buffer behind it, so the registers
+# ended 0.16 ns later than the tap's input promised (run top-r1).
+for {set round 1} {$round <= 3} {incr round} {
+  set error [expr {[mean_arrival $axi_pins slow] - [mean_arrival $handshake slow]}]
+  puts [format "top_cts: axi_clk registers %.3f ns from the core-side handshake registers (slow)" $error]
+  if {abs($error) < 0.03} break
+  set axi_goal [expr {$axi_goal - $error}]
+  pad_taps [dict create $axi_tap $axi_goal]
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+}
 
 # Count the port budgets from the balanced tree
 # The flow has unset SDC_FILE in this stage, so the path comes as
