@@ -206,6 +206,11 @@ Partition abstracts
 ``u_sector3``). Its abstract is a LEF (outline 1,570 um by 1,400 um, pins on the
 north and south edges, supply pins on Metal5) and a Liberty timing model for each
 corner, written from its routed database. The top's flow and timing read these views.
+The LEF obstructs Metal1 to Metal3 over the whole partition. Its Metal5 obstruction
+stops 200 um short of the north and south edges, and its Metal4 obstruction 200 um
+short of the north edge and 100 um short of the south edge. Inside those bands it
+lists only the partition's supply straps and any signal shape the router left there,
+so the top can route over them.
 
 Each timing model is written in an OpenSTA session that has only its own corner loaded.
 With several corners loaded, every model would carry the slow corner's clock to output.

@@ -431,13 +431,16 @@ aligner on the north edge (``stub_`` pins) and the readout on the south edge (``
 pins). The west short edge holds the AXI, clock, reset and scan pins. You will find the
 pin order in the integration notes.
 
-The partitions block Metal1 to Metal4 and the middle of Metal5, and TopMetal1 carries
-the grid. A partition routes no signal on Metal5 within 200 um of its north and south
-edges, where only its Metal5 supply straps lie, so the top's east-west wires run in the
-strips and, on Metal5, over those bands. The top is therefore three bands, each sized
-from the wires it must carry. The strips alone were too narrow: the first global route
-of the top overflowed around the centre, where the lane bus, its two branches, the
-shadow ranges and the ``cfg_`` bus all pass (run record ``sector-route``).
+The partitions block Metal1 to Metal3 everywhere, and TopMetal1 carries the grid. A
+partition routes no signal on Metal5 within 200 um of its north and south edges, where
+only its Metal5 supply straps lie, and none on Metal4 within 200 um of its north edge
+and 100 um of its south edge, where only its Metal4 straps lie. The top's east-west
+wires therefore run in the strips and, on Metal5, over those bands, and step down into
+the bands on Metal4. The top is three bands, each sized from the wires it must carry.
+The strips alone were too narrow: the first global route of the top overflowed around
+the centre, where the lane bus, its two branches, the shadow ranges and the ``cfg_`` bus
+all pass (run record ``sector-route``), and with Metal5 alone over the bands it still
+overflowed on Metal4 at the partitions' north edge (run record ``bands``).
 
 .. list-table::
    :header-rows: 1
@@ -519,12 +522,13 @@ about 70 um. The backs of the two pairs meet in the middle of the column. The SR
 not rotated, because their Metal4 supply pins must run north-south to be crossed by the
 partition's horizontal Metal5 straps.
 
-The channels carry wires only. A hard placement blockage keeps cells out of them,
-because a cell in one channel whose net also reaches the other pair's channel has no
-way across the back-to-back banks, which block Metal1 to Metal4 (run record
-``sector-cts``: 1,873 cells in the channels, and global routing overflowed). The write
-data, address and bank output registers and the return crossbar sit at the channels'
-east mouths. Each bank is also moved by up to 3.6 um so that its pin edge lies 0.3 um
+The channels hold no logic of their own. A hard placement blockage keeps the placer's
+cells out of them, because a cell in one channel whose net also reaches the other pair's
+channel has no way across the back-to-back banks, which block Metal1 to Metal4 (run
+record ``sector-cts``: 1,873 cells in the channels, and global routing overflowed). The
+blockage is removed once global placement is done, so that repair can buffer the bank
+pins' wires along the channels (run record ``bands``). The write data, address and bank
+output registers and the return crossbar sit at the channels' east mouths. Each bank is also moved by up to 3.6 um so that its pin edge lies 0.3 um
 inside a 7.2 um global-routing cell on the channel side. A pin edge on a cell boundary
 puts the pins in a cell that lies wholly inside the macro, which has no routing
 capacity.
