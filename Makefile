@@ -44,7 +44,7 @@ $(eval $(call content_key,floorplan,$(SECTOR_KEYS)/synth.key flow/scripts/tracks
 $(eval $(call content_key,global_place,$(SECTOR_KEYS)/floorplan.key flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl flow/scripts/sector_global_place.tcl \
   flow/scripts/placement.tcl))
 $(eval $(call content_key,place,$(SECTOR_KEYS)/global_place.key flow/scripts/placement_report.tcl))
-$(eval $(call content_key,abstract,$(SECTOR_KEYS)/final.key flow/scripts/sector_abstract.tcl flow/spf_sector/bands.tcl constraints/spf_sector.sdc))
+$(eval $(call content_key,abstract,$(SECTOR_KEYS)/final.key flow/scripts/sector_abstract.tcl flow/scripts/pin_order.tcl flow/spf_sector/bands.tcl constraints/spf_sector.sdc))
 $(eval $(call content_key,cts,$(SECTOR_KEYS)/place.key flow/scripts/sector_cts.tcl flow/scripts/sector_report.tcl))
 $(eval $(call content_key,global_route,$(SECTOR_KEYS)/cts.key flow/scripts/sector_route_layers.tcl flow/spf_sector/bands.tcl \
   flow/scripts/sector_route_report.tcl))
@@ -114,12 +114,13 @@ $(SECTOR_ECO_RESULTS)/6_final.gds: $(SECTOR_RESULTS)/6_final.gds $(SECTOR_KEYS)/
 sector-eco: $(SECTOR_ECO_RESULTS)/6_final.gds
 
 # Abstracts for the top
-# The LEF and pin order come from one session and each corner's Liberty from
-# a session of its own.
-SECTOR_ABSTRACT_ODB := $(SECTOR_RESULTS)/6_final.odb
-SECTOR_ABSTRACT = FLOW_HOME=$(FLOW_HOME) ODB=$(SECTOR_ABSTRACT_ODB) RESULTS=$(SECTOR_RESULTS) \
+# The ECO's database is the partition's result. The LEF and pin order come
+# from one session and each corner's Liberty from a session of its own.
+SECTOR_ABSTRACT_ODB := $(SECTOR_ECO_RESULTS)/6_final.odb
+SECTOR_ABSTRACT = FLOW_HOME=$(FLOW_HOME) ODB=$(SECTOR_ABSTRACT_ODB) RESULTS=$(SECTOR_ECO_RESULTS) \
   SDC_FILE=constraints/spf_sector.sdc openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/sector_abstract.tcl
-$(SECTOR_RESULTS)/spf_sector.lef: $(SECTOR_ABSTRACT_ODB) $(SECTOR_KEYS)/abstract.key
+$(SECTOR_ABSTRACT_ODB): $(SECTOR_ECO_RESULTS)/6_final.gds
+$(SECTOR_ECO_RESULTS)/spf_sector.lef: $(SECTOR_ABSTRACT_ODB) $(SECTOR_KEYS)/abstract.key
 	@echo "sector: abstracts"
 	@mkdir -p $(SECTOR_WORK)/logs
 	for view in slow typ fast lef; do \
@@ -127,14 +128,14 @@ $(SECTOR_RESULTS)/spf_sector.lef: $(SECTOR_ABSTRACT_ODB) $(SECTOR_KEYS)/abstract
 	    { tail -20 $(SECTOR_WORK)/logs/abstract_$$view.log; exit 1; }; \
 	  grep '^sector_abstract: wrote' $(SECTOR_WORK)/logs/abstract_$$view.log; \
 	done
-sector-abstract: $(SECTOR_RESULTS)/spf_sector.lef
+sector-abstract: $(SECTOR_ECO_RESULTS)/spf_sector.lef
 
 # Top level
 # The partition enters as its abstract, whose files are part of the keys.
 # TOP_SECTOR_VIEWS is the folder of the partition's LEF and Liberty views. By
 # default they are the partition's own results, built by its rules; from any
 # other folder they are read as they are and no rule rebuilds the partition.
-TOP_SECTOR_VIEWS ?= $(SECTOR_RESULTS)
+TOP_SECTOR_VIEWS ?= $(SECTOR_ECO_RESULTS)
 TOP_VIEWS := $(abspath $(TOP_SECTOR_VIEWS))
 TOP_CONFIG := $(abspath flow/spf_top/config.mk)
 TOP_WORK := $(abspath build/spf_top)
@@ -162,7 +163,7 @@ $(eval $(call content_key,cts,$(TOP_KEYS)/place.key flow/scripts/top_clock_trunk
   flow/scripts/top_clock_report.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,global_route,$(TOP_KEYS)/cts.key flow/scripts/top_global_route.tcl \
   flow/scripts/top_route_report.tcl,$(TOP_KEYS)))
-$(eval $(call content_key,route,$(TOP_KEYS)/global_route.key,$(TOP_KEYS)))
+$(eval $(call content_key,route,$(TOP_KEYS)/global_route.key flow/scripts/top_detail_route.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,final,$(TOP_KEYS)/route.key,$(TOP_KEYS)))
 
 # The top's keys read the partition's views, so the views come first
@@ -319,7 +320,7 @@ ci-function-sector:
 SECTOR_EARLY_VIEWS := $(SECTOR_WORK)/early_views
 TOP_EARLY_WORK := $(abspath $(CI_OUT)/spf_top_synth)
 $(SECTOR_EARLY_VIEWS)/spf_sector.lef: $(SECTOR_RESULTS)/3_place.odb $(SECTOR_KEYS)/place.key \
-  flow/scripts/sector_abstract.tcl flow/spf_sector/bands.tcl constraints/spf_sector.sdc
+  flow/scripts/sector_abstract.tcl flow/scripts/pin_order.tcl flow/spf_sector/bands.tcl constraints/spf_sector.sdc
 	@echo "sector: views of the placed partition"
 	@mkdir -p $(SECTOR_EARLY_VIEWS)
 	for view in slow typ fast lef; do \

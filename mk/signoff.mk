@@ -7,7 +7,7 @@ SIGNOFF_OUT := build/signoff
 SECTOR_OUT := $(SIGNOFF_OUT)/spf_sector
 TOP_OUT := $(SIGNOFF_OUT)/spf_top
 MEASURES := build/measures
-SECTOR_FINAL_ODB ?= $(SECTOR_RESULTS)/6_final.odb
+SECTOR_FINAL_ODB ?= $(SECTOR_ECO_RESULTS)/6_final.odb
 TOP_FINAL_ODB ?= $(TOP_RESULTS)/6_final.odb
 
 # Own measures
@@ -66,7 +66,7 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_SUMMARY)
-	$(call signoff_step,build_sector,$(MAKE) --no-print-directory sector-final sector-abstract)
+	$(call signoff_step,build_sector,$(MAKE) --no-print-directory sector-eco sector-abstract)
 	$(call signoff_step,build_top,$(MAKE) --no-print-directory top-final top-abstract)
 	$(call signoff_step,spf_sector,signoff run signoff/spf_sector.toml -j $(NUM_CORES))
 	$(call signoff_verdict,spf_sector)
@@ -101,7 +101,7 @@ handoff:
 	@mkdir -p $(HANDOFF)/spf_sector $(HANDOFF)/spf_top
 	@missing=0; \
 	for level in spf_sector spf_top; do \
-	  if [ $$level = spf_sector ]; then views="$(call handoff_views,spf_sector,$(SECTOR_RESULTS),$(SECTOR_OUT))"; \
+	  if [ $$level = spf_sector ]; then views="$(call handoff_views,spf_sector,$(SECTOR_ECO_RESULTS),$(SECTOR_OUT))"; \
 	  else views="$(call handoff_views,spf_top,$(TOP_RESULTS),$(TOP_OUT))"; fi; \
 	  for view in $$views; do \
 	    source=$${view%%:*}; target=$(HANDOFF)/$$level/$${view##*:}; \

@@ -76,3 +76,8 @@ rules, as the top's did already, and the top's router gets 60 rounds instead of 
 The south strip showed no overflow with the 100 um band, and the partition keeps the
 rest. The router itself took about a minute in ``sector-g8`` and two in ``top-r2``, on 4
 threads. The stage with its repairs took 9 minutes at the top.
+
+A first detailed route of ``top-r2`` (6 threads) went from 29,866 violations to 65 in
+eight rounds (37 of them Metal2 shorts), and was stopped in its ninth to free the
+machine for the run on the routed partition's views. It had put 3 um of signal on
+TopMetal1, which the detailed router's own layer arguments now forbid.

@@ -138,3 +138,93 @@ design area (standard cells and macros inside the level's core).
      - not routed
      - not recorded
      - ``top-route``
+   * - ``sector-r4``
+     - ``spf_sector``
+     - GDS; bank channels opened after placement, Metal4 band of 100 um
+     - -0.68 (flow's final report)
+     - -6.04
+     - -0.211 (global route)
+     - 0
+     - not checked
+     - 1,601,516 (75%)
+     - ``bands``
+   * - ``top-g6``
+     - ``spf_top``
+     - global route failed, partition's Metal4 free within 100 um of both edges
+     - not recorded
+     - not recorded
+     - not recorded
+     - 178
+     - not routed
+     - not recorded
+     - ``bands``
+   * - ``top-g7``
+     - ``spf_top``
+     - global route failed, Metal4 free within 200 um of both edges
+     - not recorded
+     - not recorded
+     - not recorded
+     - 4
+     - not routed
+     - not recorded
+     - ``bands``
+   * - ``sector-g5`` to ``sector-g8``
+     - ``spf_sector``
+     - global route trials on ``sector-r4``'s tree, Metal4 band of 200 um in the north
+     - not recorded
+     - not recorded
+     - not recorded
+     - 188, 8,955, 22, 0
+     - not routed
+     - not recorded
+     - ``bands``
+   * - ``top-r2``
+     - ``spf_top``
+     - detailed route stopped at 59 violations; Metal4 band of 200 um in the north
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 65 after 9 rounds, stopped
+     - not recorded
+     - ``bands``
+   * - ``sector-r5``
+     - ``spf_sector``
+     - global route stopped in repair (GRT-0232); gated root buffers moved to their gates
+     - +0.039 (after the tree)
+     - 0.0
+     - +0.035 (after the tree)
+     - 0 before repair
+     - not routed
+     - not recorded
+     - ``sector-final``
+   * - ``sector-r6``
+     - ``spf_sector``
+     - GDS; no repair after global route
+     - -3.01 (flow's final report)
+     - -267.1
+     - -0.617 (global route)
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``sector-final``
+   * - ``sector-eco``
+     - ``spf_sector``
+     - ECO on ``sector-r6``, GDS, whole sign-off
+     - -2.28 (flow's final report)
+     - -27.6
+     - see ``sector-final``
+     - 0
+     - 0 (router)
+     - not recorded
+     - ``sector-final``
+   * - ``top-r3``
+     - ``spf_top``
+     - detailed route stopped at 4 violations; placed partition views
+     - not recorded (flow mode only)
+     - not recorded
+     - +0.046 (global route, fast)
+     - 0
+     - 4 after about 30 rounds
+     - not recorded
+     - ``top-final``

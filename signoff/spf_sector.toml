@@ -5,8 +5,8 @@ design = "designs/spf_sector.json"
 
 [files]
 synth = "build/spf_sector/results/ihp-sg13g2/spf_sector/base/1_2_yosys.v"
-odb = "build/spf_sector/results/ihp-sg13g2/spf_sector/base/6_final.odb"
-gds = "build/spf_sector/results/ihp-sg13g2/spf_sector/base/6_final.gds"
+odb = "build/spf_sector/results/ihp-sg13g2/spf_sector/eco/6_final.odb"
+gds = "build/spf_sector/results/ihp-sg13g2/spf_sector/eco/6_final.gds"
 
 # Port budgets
 # Every partition port is registered inside, and the top leaves 4.5 ns

@@ -3,10 +3,14 @@
 include = ["signoff/spf_top.limits.toml", "signoff/spf_top.power.toml"]
 design = "designs/spf_top.json"
 
+# The flat layout holds four partitions, so every tool gets three times its
+# time-out
+patience = 3
+
 # Build folders, which a run on another build can name with -D
 [vars]
 top_results = "build/spf_top/results/ihp-sg13g2/spf_top/base"
-sector_views = "build/spf_sector/results/ihp-sg13g2/spf_sector/base"
+sector_views = "build/spf_sector/results/ihp-sg13g2/spf_sector/eco"
 
 # axi_clk is core_clk divided by two outside the block, rising with it
 related_clocks = [["core_clk", "axi_clk"]]
@@ -20,7 +24,7 @@ gds = "$top_results/6_final.gds"
 [[macro]]
 name = "spf_sector"
 lef = "$sector_views/spf_sector.lef"
-gds = "build/spf_sector/results/ihp-sg13g2/spf_sector/base/6_final.gds"
+gds = "build/spf_sector/results/ihp-sg13g2/spf_sector/eco/6_final.gds"
 lib = { slow = "$sector_views/spf_sector_slow.lib", typical = "$sector_views/spf_sector_typ.lib", fast = "$sector_views/spf_sector_fast.lib" }
 
 # Bin banks inside the partitions

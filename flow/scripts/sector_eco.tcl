@@ -83,6 +83,20 @@ global_route -end_incremental
 
 # Route and fill again
 detailed_route -verbose 1
+
+# Repair antennas on the new wires
+# The routed nets are checked again as in the flow's own stage. Without this,
+# the first ECO of run sector-r6 left 100 nets over the antenna ratio.
+set rounds 1
+if {[repair_antennas]} {
+  detailed_route -verbose 1
+}
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route -verbose 1
+  incr rounds
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

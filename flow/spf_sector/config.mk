@@ -115,6 +115,11 @@ export HOLD_SLACK_MARGIN = 0.04
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/sector_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/sector_route_report.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Repair after global routing is left to the ECO stage on the extracted
+# wires. Its incremental routes found no room under the north Metal4 band
+# and stopped the stage (GRT-0232 in run sector-r5), while the tree's
+# repair had met setup and hold at placement.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing and fill
 # The platform's list has decap cells, which are left out. Fill comes after

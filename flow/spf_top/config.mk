@@ -153,7 +153,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # routing, so that the antenna repair after the router can place diodes.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-# The detailed router takes its layers from its own arguments, not from the
-# global router's, and put 3 um of signal on TopMetal1 (run top-r2). Signals
-# stay on Metal2 to Metal5.
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1 -drc_report_iter_step 5
+# The router's layer list reaches TopMetal1 for global routing, and the hook
+# ends it at Metal5 for detailed routing.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_detail_route.tcl

@@ -1,0 +1,36 @@
+RTL freeze
+==========
+
+The RTL of both levels is frozen as it stands after the seed-latency change (the last
+change to ``rtl/``). The runs that followed needed no RTL change: the top's congestion
+at the north strip, which the record ``top-route`` had expected to cure in the
+distributor and the register return, was cured in the layout by leaving the partition's
+Metal4 to the top along its north edge (record ``bands``). Later RTL changes need a
+reason from a report, a review or a failing test, and each one is recorded here.
+
+The outline that 52% utilization gives was derived from the synthesis of this RTL
+(record ``outline``, ``make sector-outline``), and it is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Partition standard cells with scan flip-flops
+     - 952,292 um2 (796,936 um2 synthesized, 10,703 flip-flops)
+   * - Top standard cells outside the partitions, with scan flip-flops
+     - 396,396 um2 (332,718 um2 synthesized, 4,387 flip-flops)
+   * - Standard cells of all levels
+     - 4,205,566 um2 (4 x 952,292 + 396,396)
+   * - Macros (16 banks of 96,266.63 um2, 2 readout macros of 150,102.40 um2)
+     - 1,840,471 um2
+   * - Core at 52%
+     - 6,379.20 x 1,821.96 um (3.5:1, 11.62 mm2)
+   * - Die
+     - 6,462.72 x 1,844.64 um
+   * - Partition
+     - 1,570 x 1,400 um, in channels of 29.76 um
+
+The synthesized areas are the flow's (``1_synth`` of runs ``sector-r3`` and
+``top-p3``). The scan flip-flops' extra area comes from the Liberty areas of the scan and
+plain flip-flops.

@@ -1,0 +1,85 @@
+Partition with the north Metal4 band, and its ECO
+=================================================
+
+Runs ``sector-r5`` and ``sector-r6`` took the partition from the clock tree of
+``sector-r4`` (bank channels opened after placement) to GDS with the Metal4 band of 200
+um along its north edge (record ``bands``). The ECO stage then repaired the routed
+database. All ran on 8 threads, the ECO on 4.
+
+Clock gates
+-----------
+
+The first global route with the band showed 1.99 ns of register clock spread at the
+slow corner. The tree builder had put each gated branch's root buffer at its sinks, so
+the clock gate (``sg13g2_slgcp_1``, the kit's only size) drove the whole wire to it:
+
+.. code-block:: text
+
+   u_bin_writer/g_fifo[1].g_slot[2].u_gate/u_cell/GCLK  0.249 pF  slew 1.575  delay 1.541 ns
+
+The clock-tree hook now moves each such root buffer beside its gate before the port
+budgets are counted (147 buffers). Before repair the spread fell to 0.51 ns, and after
+the tree's repair setup and hold were met on placement estimates (+0.039 ns and +0.035
+ns).
+
+Global route without repair
+---------------------------
+
+In ``sector-r5`` global routing itself ended with no overflow, but the repair after it
+(274 endpoints short of setup) stopped the stage in its incremental routes (GRT-0232,
+routing congestion too high) under the north band. ``sector-r6`` skips that repair
+(``SKIP_INCREMENTAL_REPAIR``) and leaves it to the ECO on the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, ``sector-r6``
+     - Setup WNS / TNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - global route, no repair
+     - -3.133 / -298.3
+     - -0.478 slow, -0.617 fast
+     - clock spread 0.99 ns, no overflow, 161 diodes
+   * - detailed route and final report
+     - -3.01 / -267.1
+     - not reported
+     - no violations left by the router, 25 minutes
+   * - ECO, final report
+     - -2.28 / -27.6
+     - not reported
+     - 59 buffers for slew and capacitance, 418 hold buffers, 2,918 nets routed again
+
+The worst paths run from ``reads_window`` through an engine's request logic and a bank
+arbiter and back into an engine, on gates that drive a long wire
+(``g_engine[3].u_engine/_0688_``, a ``sg13g2_nor2_1`` on 0.27 pF with 3.44 ns of slew).
+The ECO's repair could not buffer the arbiter's grant net (RSZ-0075 on
+``g_bank[3].u_arbiter/_0717_``). The ECO's own estimate on the flow's parasitics was
++0.022 ns, which the final report did not confirm.
+
+Sign-off of ``sector-r6`` before the ECO ran for 23 minutes and was stopped before DRC
+finished, to free the machine for the run on the ECO's database. Its timing: setup
+-3.868 ns (func, slow), hold -0.174 ns (fast). Every other group that finished passed,
+and the register-field allowances cleared the structure items.
+
+Sign-off of the ECO's database
+------------------------------
+
+``signoff run signoff/spf_sector.toml --record`` ran whole on the ECO's database, 5 jobs.
+
+.. code-block:: text
+
+   func slow_1p08V_125C setup   -3.1315   slack (VIOLATED)
+   func fast_1p32V_m40C hold    -0.0012   slack (VIOLATED)
+   fail slew/func/slow_1p08V_125C: 128 pins over; worst g_bank[1].u_ram/u_macro/A_DIN[11] 3.558 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 83 pins over; worst g_bank[3].u_ram/u_macro/B_DOUT[10] 391.5 fF (at most 64)
+   fail nets: 100 nets break an antenna rule: net26948 on Metal4 at g_bank[0].u_ram/place26952/A (ratio 462.07, at most 200.00)
+
+Opening the channels did not cure the bank pins. Each read-data pin still drives its
+channel wire straight to the logic at the mouth, and the write-data pins get theirs
+from hold buffers placed away from them. Registers or buffers beside the pins, which
+the architecture places in the channel, are what is missing. The antenna misses are on
+the ECO's new wires, which its first version routed without an antenna repair. The
+stage now repairs them after routing, and that version has not been through sign-off.
+The partition's four scan chains passed the shift simulation on the ECO's netlist (106
+s).

@@ -10,10 +10,10 @@ readout buffer on two single-port 512x64 macros, 18 SRAM macros in all.
 
 ![Routed spf_sector](runs/spf_sector_routed.png)
 
-The design is **not signed off**. The partition is routed to GDS and has had a whole
-`signoff` run (SIGNOFF FAIL on setup, hold, bank-pin slew and capacitance, structure
-allowances and the record). The top passes its clock tree but not global routing
-(2,393 overflow at the centre of the north strip). See Status.
+The design is **not signed off**. The RTL is frozen (record `rtl-freeze`) and the
+outline is fixed. The partition is routed to GDS with an ECO on the routed database and
+has had a whole `signoff` run. The top is routed on views of the placed partition. See
+Status for what fails.
 
 ## Targets and results
 
@@ -23,9 +23,6 @@ allowances and the record). The top passes its clock tree but not global routing
 | Stubs dropped on the design workload (`dropped_stubs`) | 0 | 0 | bench `workload`, RTL |
 | Seed issue to accepted pair without conflicts (`seed_latency`) | at most 10 cycles | 8 | bench `latency`, RTL |
 | Window close to its last pair (`readout_latency`) | at most 200 cycles | 104 | bench `workload`, RTL |
-
-The bench figures are from the RTL. The gate-level runs on the routed netlist, which
-the requirements ask for, are not run yet.
 | Partition setup slack at placement, slow corner, ideal clocks | at least -0.42 ns (5% of the period) | +0.262 ns | `sector-p3` |
 | Top setup slack at placement, slow corner, ideal clocks | at least -0.42 ns | -0.138 ns | `top-p3` |
 | Partition cells (flow synthesis) | estimate 18,000, size bar 54,000 | 40,237 | `sector-p3` |
@@ -36,11 +33,13 @@ the requirements ask for, are not run yet.
 | Utilization (all cells with scan and all macros over the core) | 52% | 52% by derivation; the top's final layout is not built | record `outline` |
 | Outline | 3.5:1 | core 6,379 x 1,823 um, die 6,463 x 1,845 um, partition 1,570 x 1,400 um | record `outline` |
 | Plain channels between partitions | at most 30 um | 29.76 um | `top-p3` floorplan script |
-| Partition after routing: setup / hold, func | 0 | -1.658 / -0.133 ns | `sector-r3`, record `sector-signoff` |
-| Partition IR drop (share of 3%) | 1.5% | 0.18% | `sector-r3` |
-| Partition DRC, LVS, antennas, router check | clean | clean | `sector-r3` |
-| Bench on the routed partition netlist (all ten runs) | pass | pass | sign-off `gatesim`, `sector-r3` |
-| Top global route | 0 overflow | 2,393 | `top-r1` |
+| Partition after routing and ECO: setup / hold, func | 0 | -3.131 / -0.001 ns | `sector-eco`, record `sector-final` |
+| Partition IR drop (share of 3%) | 1.5% | passes sign-off's `ir` | `sector-eco` |
+| Partition DRC, LVS, router check | clean | LVS and router check clean; DRC in the whole run | `sector-eco` |
+| Partition antennas | clean | 100 nets over after the ECO's new wires | `sector-eco` |
+| Bench on the routed partition netlist (all ten runs) | pass | see the whole run | sign-off `gatesim`, `sector-eco` |
+| Top global route | 0 overflow | 0 | `top-r3`, record `top-final` |
+| Top detailed route | 0 violations | 4, stopped | `top-r3` |
 
 ## Layout of the repository
 
@@ -76,20 +75,32 @@ floorplan and scan check, and `signoff run --early` on both levels. `.ci/run` ca
 
 ## Status
 
-Closed: specification, interface, design review table, rebank record, reference model,
-full-size RTL, testbench, mutants and coverage, constraints by mode, the outline derived
-at 52%, the partition routed to GDS with a whole `signoff` run, the scan shift
-simulation (the partition's four chains pass on its routed netlist), and the own
-measures and `make signoff` / `make handoff` targets with their bad inputs
-(`make measures-selftest`, `make scan-shift-selftest`).
+The RTL is frozen (record `rtl-freeze`): the synthesized areas of both levels with scan
+flip-flops and all 18 macros give the core of 6,379 x 1,823 um at 52%, and the outline
+is fixed. Later RTL changes need a reason from a report, a review or a failing test.
 
-Open, each listed in `signoff/pending`: the partition's setup, hold and bank-pin
-electrical limits (the ECO stage `make sector-eco` is written, and its run had not
-finished), the top's global route at the north strip's centre, and everything after it
-at the top (routing, GDS, its whole `signoff` run, flat timing, skew across levels, the
-IR total and the channel check). The RTL is not frozen yet: the top's remaining
-congestion calls for changes to the distributor and the register return (record
-`top-route`). The SDC sets no `set_max_transition -clock_path`, so no own clock-path
-slew check is needed.
+Closed: specification, interface, design review table, rebank record, reference model,
+full-size RTL, testbench, mutants and coverage, constraints by mode, the outline, the
+scan shift simulation (the partition's four chains pass on the ECO's netlist), and the
+own measures and `make signoff` / `make handoff` targets with their bad inputs
+(`make measures-selftest`, `make scan-shift-selftest`). The partition is routed to GDS,
+repaired by the ECO stage (`make sector-eco`), and has a whole `signoff` run on the
+ECO's database (record `sector-final`). Its abstracts (LEF, pin order, a Liberty view
+for each corner, each in a session of its own) come from that database.
+
+Open, each listed in `signoff/pending`:
+
+- Partition: setup and hold in func mode, slew and capacitance, and antennas on the
+  nets that the ECO routed again (the ECO stage now repairs antennas, and that version
+  has not been through sign-off).
+- Top: global route has no overflow, but the detailed route of run `top-r3` kept 4
+  shorts in the north strip and was stopped, so the top has no GDS and no `signoff` run.
+  It was also built on views of the placed partition with a clock latency given by hand,
+  and has to be run again from the floorplan on the routed views (record `top-final`).
+- Flat timing, skew across levels, the IR total, the channel check and the top's scan
+  shift wait for the routed top.
+
+The SDC sets no `set_max_transition -clock_path`, so no own clock-path slew check is
+needed.
 
 Runs and their records are in `runs/runs.rst`.
