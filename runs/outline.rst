@@ -33,8 +33,6 @@ run ``top-p3``), as the specification's Utilization section defines it.
    * - Utilization on the previous core of 6,333 x 1,811 um
      - 52.73%, which the own check (``make measure-utilization``) fails against 52 +- 0.5%
 
-This outline is in both flows from runs ``sector-r1`` and ``top-r1`` on and is fixed.
-The RTL is not frozen: the top does not route yet, and the fixes that the record
-``top-route`` names for the north strip are RTL changes to the distributor and the
-register bridge's return. The outline will be derived again if they move the figure by
-more than half a point.
+This outline is in both flows from runs ``sector-r1`` and ``top-r1`` on. The RTL was
+frozen on the same synthesis (record ``rtl-freeze``), since the north strip's congestion
+was cured in the layout rather than in the RTL, so the outline is fixed.

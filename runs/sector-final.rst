@@ -83,3 +83,20 @@ the ECO's new wires, which its first version routed without an antenna repair. T
 stage now repairs them after routing, and that version has not been through sign-off.
 The partition's four scan chains passed the shift simulation on the ECO's netlist (106
 s).
+
+The verdict after 36 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2145 s
+   PASS  gatesim      20 of 20 items passed, 1351 s
+   FAIL  clocks       8 of 10 items passed, 977 s
+   SIGNOFF FAIL spf_sector (not signed off): 25 passed; failed: antenna, clocks, record; open: slack, electrical
+   figures: ... power_mw=43.646 period_ns=8.333 setup_slack_ns=-3.1315 hold_slack_ns=-0.001228
+
+The bench passed all ten runs on the ECO's netlist, so both latency bounds and the
+workload result hold there. One register clock pin has 196.73 ps of slew at the typical
+corner (limit 150). The record item failed only on its pending row, which the run's
+``--record`` made stale. The antenna and clock misses were not yet in
+``signoff/pending`` when the run started, so they show as failures and not as open
+items. Both are listed now. The figures are in ``runs/signoff.csv``.
