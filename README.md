@@ -35,9 +35,9 @@ Status for what fails.
 | Plain channels between partitions | at most 30 um | 29.76 um | `top-p3` floorplan script |
 | Partition after routing and ECO: setup / hold, func | 0 | -3.131 / -0.001 ns | `sector-eco`, record `sector-final` |
 | Partition IR drop (share of 3%) | 1.5% | passes sign-off's `ir` | `sector-eco` |
-| Partition DRC, LVS, router check | clean | LVS and router check clean; DRC in the whole run | `sector-eco` |
+| Partition DRC, LVS, router check | clean | clean | `sector-eco` |
 | Partition antennas | clean | 100 nets over after the ECO's new wires | `sector-eco` |
-| Bench on the routed partition netlist (all ten runs) | pass | see the whole run | sign-off `gatesim`, `sector-eco` |
+| Bench on the routed partition netlist (all ten runs) | pass | pass | sign-off `gatesim`, `sector-eco` |
 | Top global route | 0 overflow | 0 | `top-r3`, record `top-final` |
 | Top detailed route | 0 violations | 4, stopped | `top-r3` |
 
