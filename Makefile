@@ -160,7 +160,7 @@ $(eval $(call content_key,global_place,$(TOP_KEYS)/floorplan.key flow/scripts/to
 $(eval $(call content_key,place,$(TOP_KEYS)/global_place.key flow/scripts/top_ties.tcl flow/scripts/top_repair.tcl \
   flow/scripts/placement_report.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,cts,$(TOP_KEYS)/place.key flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl \
-  flow/scripts/top_clock_report.tcl,$(TOP_KEYS)))
+  flow/scripts/top_clock_report.tcl $(wildcard $(TOP_VIEWS)/spf_sector_*_latency.txt),$(TOP_KEYS)))
 $(eval $(call content_key,global_route,$(TOP_KEYS)/cts.key flow/scripts/top_global_route.tcl \
   flow/scripts/top_route_report.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,route,$(TOP_KEYS)/global_route.key flow/scripts/top_detail_route.tcl,$(TOP_KEYS)))

@@ -53,7 +53,7 @@ if {$view eq "lef"} {
     set low [expr {[$die yMin] + round($south * $dbu)}]
     set high [expr {[$die yMax] - round($north * $dbu)}]
     set layer [[ord::get_db_tech] findLayer $name]
-    set kept {}
+    set kept [dict create]
     set decoder [odb::dbWireDecoder]
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND}} {
@@ -71,7 +71,7 @@ if {$view eq "lef"} {
               set b1 [expr {max([$sbox yMin], $y1)}]
               set b2 [expr {min([$sbox yMax], $y2)}]
               if {$b1 < $b2} {
-                lappend kept [rect [$sbox xMin] $b1 [$sbox xMax] $b2]
+                dict set kept [rect [$sbox xMin] $b1 [$sbox xMax] $b2] 1
               }
             }
           }
@@ -80,41 +80,54 @@ if {$view eq "lef"} {
       }
       set wire [$net getWire]
       if {$wire eq "NULL"} continue
-      # Collect the net's points and via landings on the layer inside a band
-      set xs {}
-      set ys {}
+      # Keep each wire segment and via landing on the layer that reaches into
+      # a band, grown by the spacing. One box around all of a net's shapes
+      # there, as first written, joined landings up to 490 um apart and
+      # blocked most of the Metal4 band, where the router had left 1,926
+      # landings and segments of 31 um in all (run sector-eco).
+      set prev {}
       $decoder begin $wire
       while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
-          set via [$decoder getTechVia]
-          set on [expr {[$via getTopLayer] eq $layer || [$via getBottomLayer] eq $layer}]
-        } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-          set on [expr {[$decoder getLayer] eq $layer}]
-        } else {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+          $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+          set prev {}
           continue
         }
-        if {!$on} continue
-        lassign [$decoder getPoint] x y
-        if {$y >= $low && $y <= $high} continue
-        lappend xs $x
-        lappend ys $y
+        if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+          set via [$decoder getTechVia]
+          if {[$via getTopLayer] eq $layer || [$via getBottomLayer] eq $layer} {
+            lassign $prev x y
+            if {$prev ne "" && ($y < $low || $y > $high)} {
+              dict set kept [rect [expr {$x - $spacing}] [expr {$y - $spacing}] \
+                [expr {$x + $spacing}] [expr {$y + $spacing}]] 1
+            }
+          }
+          continue
+        }
+        if {$opcode ni [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} continue
+        set point [lrange [$decoder getPoint] 0 1]
+        if {[$decoder getLayer] eq $layer} {
+          set from [expr {$prev eq "" ? $point : $prev}]
+          lassign $from x1 y1
+          lassign $point x2 y2
+          if {min($y1, $y2) < $low || max($y1, $y2) > $high} {
+            dict set kept [rect [expr {min($x1, $x2) - $spacing}] [expr {min($y1, $y2) - $spacing}] \
+              [expr {max($x1, $x2) + $spacing}] [expr {max($y1, $y2) + $spacing}]] 1
+          }
+        }
+        set prev $point
       }
-      if {[llength $xs] == 0} continue
-      lappend kept [rect [expr {[tcl::mathfunc::min {*}$xs] - $spacing}] \
-        [expr {[tcl::mathfunc::min {*}$ys] - $spacing}] \
-        [expr {[tcl::mathfunc::max {*}$xs] + $spacing}] \
-        [expr {[tcl::mathfunc::max {*}$ys] + $spacing}]]
     }
     set pattern "(\n    LAYER $name ;\n     RECT  )(\\S+) (\\S+) (\\S+) (\\S+) ;"
     if {![regexp $pattern $lef match head x1 y1 x2 y2]} {
       error "sector_abstract: no $name obstruction in the abstract"
     }
     set middle [format "%s%s %.3f %s %.3f ;" $head $x1 [expr {$low / double($dbu)}] $x2 [expr {$high / double($dbu)}]]
-    if {[llength $kept] > 0} {
-      append middle "\n" [join $kept "\n"]
+    if {[dict size $kept] > 0} {
+      append middle "\n" [join [dict keys $kept] "\n"]
     }
     set lef [string map [list $match $middle] $lef]
-    puts "sector_abstract: $name open within $south um of the south edge and $north um of the north edge, [llength $kept] shapes kept there"
+    puts "sector_abstract: $name open within $south um of the south edge and $north um of the north edge, [dict size $kept] shapes kept there"
   }
   set file [open $results/spf_sector.lef w]
   puts -nonewline $file $lef
@@ -152,3 +165,20 @@ set_clock_latency -source 0 [all_clocks]
 # Write the model
 write_timing_model -library_name spf_sector_$view -cell_name spf_sector $results/spf_sector_$view.lib
 puts "sector_abstract: wrote $results/spf_sector_$view.lib"
+
+# Write the registers' mean clock arrival
+# The partition's port budgets count from its registers' mean arrival
+# (the constraints' reference pin), so the top balances its tree to that
+# figure. The Liberty arcs give only the earliest and latest sink, and
+# their mean, 2.44 ns at the slow corner, lay 0.34 ns under the registers'
+# mean of 2.78 ns (run sector-eco).
+if {![string match {[123]_*} [file tail $::env(ODB)]]} {
+  set latency [mean_clock_arrival core_clk]
+  if {$latency <= 0.0} {
+    error "sector_abstract: no clock arrival at the partition's registers"
+  }
+  set file [open $results/spf_sector_${view}_latency.txt w]
+  puts $file [format "core_clk %.4f" $latency]
+  close $file
+  puts [format "sector_abstract: wrote $results/spf_sector_${view}_latency.txt, core_clk %.4f ns" $latency]
+}

@@ -55,13 +55,22 @@ remove_fillers
 source [file join [file dirname [info script]] sector_route_layers.tcl]
 global_route -start_incremental
 
+# Time the repair on the global routes
+# Without this the resizer has no wires for the nets that it changes, and
+# repairs on wire-load models (EST-0027): the first ECO of run sector-r6 put
+# sg13g2_buf_1 cells in front of 0.35 pF bank-pin wires and estimated its
+# setup slack at +0.022 ns where sign-off read -3.131 ns.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # Repair slew and capacitance on the routed wires
 # Buffers placed before routing can end up driving a detour of the router,
 # up to 0.32 pF on a sg13g2_buf_1 at the bank arbiters (run sector-r4).
 repair_design -verbose
 
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
 

@@ -10,8 +10,9 @@ set block [ord::get_db_block]
 
 # Find the partition's clock latency at each corner
 # A view written from a database before its clock tree times the partition
-# with ideal clocks, so its arcs hold no latency. A later view gives it in
-# its clock-tree-path arcs, whose mean of earliest and latest is taken.
+# with ideal clocks, so its arcs hold no latency. A routed partition's
+# abstract writes its registers' mean arrival beside the views; without that
+# file the mean of the earliest and latest clock-tree-path arcs is taken.
 # TOP_SECTOR_LATENCY, as corner and ns pairs, replaces both.
 set views $::env(SECTOR_ABSTRACT_DIR)
 set ::sector_latency [dict create]
@@ -25,6 +26,17 @@ if {[info exists ::env(TOP_SECTOR_LATENCY)] && $::env(TOP_SECTOR_LATENCY) ne ""}
   foreach corner {slow fast} {
     if {[string match {[123]_*} $source]} {
       dict set ::sector_latency $corner 0.0
+      continue
+    }
+    # The registers' mean arrival that the abstract writes beside the views
+    if {[file exists $views/spf_sector_${corner}_latency.txt]} {
+      set file [open $views/spf_sector_${corner}_latency.txt]
+      set line [gets $file]
+      close $file
+      if {![regexp {^core_clk ([0-9.]+)$} $line -> value]} {
+        error "top_cts: no core_clk latency in $views/spf_sector_${corner}_latency.txt"
+      }
+      dict set ::sector_latency $corner $value
       continue
     }
     set text [read [set file [open $views/spf_sector_$corner.lib]]]
