@@ -209,8 +209,13 @@ corner, written from its routed database. The top's flow and timing read these v
 The LEF obstructs Metal1 to Metal3 over the whole partition. Its Metal5 obstruction
 stops 200 um short of the north and south edges, and its Metal4 obstruction 200 um
 short of the north edge and 100 um short of the south edge. Inside those bands it
-lists only the partition's supply straps and any signal shape the router left there,
-so the top can route over them.
+lists only the partition's supply straps and each signal segment or via landing that
+the router left there, grown by 0.6 um, so the top can route over them.
+
+Beside the Liberty models the abstract writes ``spf_sector_CORNER_latency.txt``, the
+mean clock arrival over the partition's registers from its clock pin, with no driving
+cell on ``core_clk``. The partition's port budgets count from that mean, and the top's
+tree is balanced to it.
 
 Each timing model is written in an OpenSTA session that has only its own corner loaded.
 With several corners loaded, every model would carry the slow corner's clock to output.

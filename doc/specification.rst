@@ -695,8 +695,9 @@ places its buffers at fixed points and taps it for these sinks:
      - merger, readout macros and their capture and output registers, the register
        stages at the partitions' output pins, the copy decision
 
-The top's sinks are balanced to the partition clock latency, the delay from a
-partition's clock pin to its registers as the partition's timing views give it. The top
+The top's sinks are balanced to the partition clock latency, the mean delay from a
+partition's clock pin to its registers, which the partition's abstract writes beside
+its timing views. The top
 registers at a partition's pins then see the same clock as the partition registers they
 talk to. The port registers of both long edges hang from the central tap, so they lie
 within the sign-off skew window around their mean arrival. Every clock net drives at

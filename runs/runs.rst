@@ -228,3 +228,23 @@ design area (standard cells and macros inside the level's core).
      - 4 after about 30 rounds
      - not recorded
      - ``top-final``
+   * - ``sector-eco2``
+     - ``spf_sector``
+     - ECO on ``sector-r6`` timed on global routes, GDS, whole sign-off
+     - -0.607 (sign-off)
+     - -16.0
+     - -0.062 (sign-off)
+     - 0
+     - 0 (router), DRC clean
+     - 1,219,010 (sign-off cell area)
+     - ``sector-final``
+   * - ``top-r4``
+     - ``spf_top``
+     - global route failed (1,502 overflows in the partitions' north bands)
+     - -1.003 (after the tree, recovery)
+     - -3.3
+     - +0.050 (after the tree)
+     - 1,502
+     - not routed
+     - not recorded
+     - ``top-final``

@@ -100,3 +100,61 @@ corner (limit 150). The record item failed only on its pending row, which the ru
 ``--record`` made stale. The antenna and clock misses were not yet in
 ``signoff/pending`` when the run started, so they show as failures and not as open
 items. Both are listed now. The figures are in ``runs/signoff.csv``.
+
+ECO on global-route parasitics (``sector-eco2``)
+-------------------------------------------------
+
+The first ECO's log showed why its estimate was so far off: the resizer had no wires
+for the nets it changed and fell back to wire-load models (EST-0027). Its buffers were
+``sg13g2_buf_1`` cells in front of bank-pin wires of up to 0.35 pF. The ECO stage now
+times its repair on the global routes (``estimate_parasitics -global_routing`` after
+``global_route -start_incremental``). Its starting slack there, -3.133 ns, matched
+sign-off's -3.131 ns on the same database. Run ``sector-eco2`` repeated the ECO on the
+routed database of ``sector-r6`` on 8 threads, with margins of 0.1 ns for setup and
+0.05 ns for hold (52 minutes to GDS):
+
+.. code-block:: text
+
+   repair_design   265 buffers in 159 nets (77 slew, 66 capacitance violations found)
+   repair_timing   setup: 534 endpoints, 41 buffers, 49 resized, WNS +0.102 on global routes
+   repair_timing   hold: 840 endpoints, 50 buffers, -0.231 left on a scan input (RSZ-0064)
+   routing         6,819 nets routed again, 0 violations; antenna repair in two rounds
+                   (73, then 3 violations), 0 violations after each
+   final report    setup WNS -0.04 / TNS -0.05 ns, 30 slew and 19 capacitance violators
+
+Its whole sign-off run (``signoff run signoff/spf_sector.toml -j 6 --record``, about 24
+minutes, DRC the longest at 23):
+
+.. code-block:: text
+
+   OPEN  slack  setup/func/slow_1p08V_125C: -0.60713 ns, reads_window$_SDFF_PN0_/Q to
+                last_read_phase[1]$_SDFFE_PP0P_/D; 86 of 21757 endpoints miss, 16.02 ns in all
+                hold/func/fast_1p32V_m40C: -0.062469 ns, u_bin_writer/bin_parity$_DFF_P_/Q to
+                u_bin_writer/g_fifo[1].g_slot[1].value[17]$_DFF_P_/SCD; 5 endpoints miss
+   OPEN  electrical  slew/func/slow_1p08V_125C: 37 pins over; worst
+                g_bank[3].u_ram/u_macro/A_ADDR[4] 1.101 ns (at most 0.5952)
+                capacitance/func/slow_1p08V_125C: 30 pins over; worst
+                u_bin_writer/g_fifo[0].g_slot[3].value[15]$_DFF_P_/Q 442.4 fF (at most 300)
+   PASS  drc, lvs, routing, ir, power, gatesim (20 of 20), equiv, crossings, mutants
+   SIGNOFF FAIL spf_sector (not signed off): 25 passed; failed: antenna, clocks;
+                open: slack, electrical
+
+Antennas and clock slew now pass. Those two fail only on their pending rows, which the
+run found stale. Both rows are gone. The bench passed all ten runs on this netlist, so
+both latency bounds and the workload result hold there. What stays open:
+
+* Setup, 0.607 ns short, on the engines' request logic into a bank arbiter and back.
+* Hold, 0.062 ns short, on five scan inputs of the bin writer's slots. The ECO's hold
+  repair stopped there (RSZ-0064).
+* Slew at the bank pins. The last buffer before each pin still sits away from it, and
+  the flow's estimate after the router read less slew than sign-off (1.10 ns against
+  0.99 ns on the worst ``A_ADDR``).
+
+A second round of the same ECO on this database might clear the slew. No
+such round was run, so the partition's views did not change under the top.
+
+The partition's views were written from this database. The LEF's band obstructions are
+now each landing and segment, grown by 0.6 um, not one box around all of a net's shapes
+in a band. The router left 1,926 landings and segments on Metal4 in the north band,
+31 um in all, on 1,319 nets. As boxes per net they had covered the whole band, and run
+``top-r4`` then overflowed 1,502 times there in global routing.
