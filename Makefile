@@ -161,7 +161,7 @@ $(eval $(call content_key,place,$(TOP_KEYS)/global_place.key flow/scripts/top_ti
   flow/scripts/placement_report.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,cts,$(TOP_KEYS)/place.key flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl \
   flow/scripts/top_clock_report.tcl $(wildcard $(TOP_VIEWS)/spf_sector_*_latency.txt),$(TOP_KEYS)))
-$(eval $(call content_key,global_route,$(TOP_KEYS)/cts.key flow/scripts/top_global_route.tcl \
+$(eval $(call content_key,global_route,$(TOP_KEYS)/cts.key flow/scripts/top_global_route.tcl flow/scripts/top_global_route_stage.tcl \
   flow/scripts/top_route_report.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,route,$(TOP_KEYS)/global_route.key flow/scripts/top_detail_route.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,final,$(TOP_KEYS)/route.key,$(TOP_KEYS)))
@@ -202,7 +202,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 # Antenna cells at the partitions' pins and global routing
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_KEYS)/global_route.key
 	@echo "top: global routing"
-	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/top_global_route_stage.tcl) RUN_LOG_NAME_STEM=5_1_grt
 top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 
 # Fill and detailed routing

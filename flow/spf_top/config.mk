@@ -150,12 +150,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_report.tcl
 # The strips reach no overflow in the stock 30 rounds, and did in 60 (run
 # top-r2).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 # On the routed partition's views, whose bands keep the router's landings,
 # 48 overflows stayed after 60 rounds over the bridge and partition 1's
-# north band (run top-r5), and the stage goes on to the detailed router,
-# which clears such a count.
-export ALLOW_CONGESTION = 1
+# north band (run top-r5), so the stage hands them to the detailed router
+# (-allow_congestion).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
+# With that overflow the incremental routes of the repair after global
+# routing ran single-threaded for over 20 minutes without ending (run top-r5),
+# and the flow's stage stops on it after power recovery, so the project's
+# stage (flow/scripts/top_global_route_stage.tcl) skips both. After the
+# tree, hold was met and setup missed by 0.672 ns, worst on the reset's
+# recovery check at the readout.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed routing and fill
