@@ -248,3 +248,23 @@ design area (standard cells and macros inside the level's core).
      - not routed
      - not recorded
      - ``top-final``
+   * - ``top-r5``
+     - ``spf_top``
+     - detailed route stopped (see ``top-final``); views of ``sector-eco2``
+     - -12.566 (global route)
+     - -117.1
+     - -0.072 (global route, fast)
+     - 48
+     - 87 in round 9, stopped in round 10
+     - not recorded
+     - ``top-final``
+   * - ``top-g9``
+     - ``spf_top``
+     - global route trial on the tree of ``top-r5`` without the partition's band landings
+     - not recorded
+     - not recorded
+     - not recorded
+     - 48
+     - not routed
+     - not recorded
+     - ``top-final``

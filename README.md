@@ -12,8 +12,8 @@ readout buffer on two single-port 512x64 macros, 18 SRAM macros in all.
 
 The design is **not signed off**. The RTL is frozen (record `rtl-freeze`) and the
 outline is fixed. The partition is routed to GDS with an ECO on the routed database and
-has had a whole `signoff` run. The top is routed on views of the placed partition. See
-Status for what fails.
+has had a whole `signoff` run. The top is routed globally on the routed partition's
+views; its detailed route has not been finished. See Status for what fails.
 
 ## Targets and results
 
@@ -33,13 +33,15 @@ Status for what fails.
 | Utilization (all cells with scan and all macros over the core) | 52% | 52% by derivation; the top's final layout is not built | record `outline` |
 | Outline | 3.5:1 | core 6,379 x 1,823 um, die 6,463 x 1,845 um, partition 1,570 x 1,400 um | record `outline` |
 | Plain channels between partitions | at most 30 um | 29.76 um | `top-p3` floorplan script |
-| Partition after routing and ECO: setup / hold, func | 0 | -3.131 / -0.001 ns | `sector-eco`, record `sector-final` |
-| Partition IR drop (share of 3%) | 1.5% | passes sign-off's `ir` | `sector-eco` |
-| Partition DRC, LVS, router check | clean | clean | `sector-eco` |
-| Partition antennas | clean | 100 nets over after the ECO's new wires | `sector-eco` |
-| Bench on the routed partition netlist (all ten runs) | pass | pass | sign-off `gatesim`, `sector-eco` |
-| Top global route | 0 overflow | 0 | `top-r3`, record `top-final` |
-| Top detailed route | 0 violations | 4, stopped | `top-r3` |
+| Partition after routing and ECO: setup / hold, func | 0 | -0.607 / -0.062 ns | `sector-eco2`, record `sector-final` |
+| Partition IR drop (share of 3%) | 1.5% | passes sign-off's `ir` | `sector-eco2` |
+| Partition DRC, LVS, router check | clean | clean | `sector-eco2` |
+| Partition antennas | clean | clean | `sector-eco2` |
+| Partition clock slew at register pins | 150 ps | passes sign-off's `clocks` | `sector-eco2` |
+| Partition slew and capacitance | within limits | 37 pins over slew, 30 over capacitance (slow) | `sector-eco2` |
+| Bench on the routed partition netlist (all ten runs) | pass | pass | sign-off `gatesim`, `sector-eco2` |
+| Top global route | 0 overflow | 0 on placed partition views (`top-r3`); 48 on routed views (`top-r5`) | record `top-final` |
+| Top detailed route | 0 violations | 4, stopped (`top-r3`); 87 after 9 rounds, stopped (`top-r5`) | record `top-final` |
 
 ## Layout of the repository
 
@@ -84,19 +86,21 @@ full-size RTL, testbench, mutants and coverage, constraints by mode, the outline
 scan shift simulation (the partition's four chains pass on the ECO's netlist), and the
 own measures and `make signoff` / `make handoff` targets with their bad inputs
 (`make measures-selftest`, `make scan-shift-selftest`). The partition is routed to GDS,
-repaired by the ECO stage (`make sector-eco`), and has a whole `signoff` run on the
-ECO's database (record `sector-final`). Its abstracts (LEF, pin order, a Liberty view
+repaired by the ECO stage (`make sector-eco`, timed on global routes), and has a whole
+`signoff` run on the ECO's database (run `sector-eco2`, record `sector-final`): DRC,
+LVS, antennas, clocks, IR, gatesim and the rest pass, and slack and electrical are
+open. Its abstracts (LEF, pin order, a Liberty view
 for each corner, each in a session of its own) come from that database.
 
 Open, each listed in `signoff/pending`:
 
-- Partition: setup and hold in func mode, slew and capacitance, and antennas on the
-  nets that the ECO routed again (the ECO stage now repairs antennas, and that version
-  has not been through sign-off).
-- Top: global route has no overflow, but the detailed route of run `top-r3` kept 4
-  shorts in the north strip and was stopped, so the top has no GDS and no `signoff` run.
-  It was also built on views of the placed partition with a clock latency given by hand,
-  and has to be run again from the floorplan on the routed views (record `top-final`).
+- Partition: setup (-0.607 ns) and hold (-0.062 ns) in func mode, and slew and
+  capacitance at 37 and 30 pins, most at the bank pins.
+- Top: on the routed partition's views global routing keeps 48 overflows by the bridge,
+  and the router's detours there leave the shadow-register nets with up to -12.6 ns of
+  setup. The detailed route of run `top-r5` was stopped in its tenth round with 87
+  violations, so the top has no GDS and no `signoff` run (record `top-final`).
+  `axi_clk` is 0.169 ns from `core_clk` at the bridge at the fast corner (limit 0.1).
 - Flat timing, skew across levels, the IR total, the channel check and the top's scan
   shift wait for the routed top.
 
