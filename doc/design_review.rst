@@ -156,3 +156,68 @@ the plan.
      - ``SCALE``. The phi bin is the offset multiplied by ``SCALE`` and shifted right
        by 16, with ``SCALE`` chosen so that the sector fills its 16 bins.
      - ``workload`` (``lookup_cycles``), ``config`` (the R10 edge case)
+
+Register bridge at the west end
+-------------------------------
+
+The move of the register bridge to the west end was reviewed in the same way. In that
+change the sector decode keeps its own copy of the ranges, written over the ``cfg_``
+bus, and the partitions' answers return on a chained bus. Range writes around a commit,
+resets in a range write or in a chained answer, and the bus timing over the strip
+showed no fault. R13 is older than the change: the same directed simulation shows it
+on the RTL before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - A commit loads at strobe cycle L and the bridge sees its completion in cycle
+       L + 6. A second ``CTRL.commit`` write in that cycle wins over the clear, so
+       ``commit_pending``, ``cfg_busy`` and the distributor's armed and taken flags stay
+       set and no strobe loads again. ``CTRL.commit`` then reads 1 and every WL write
+       answers SLVERR until a core reset. A directed simulation showed it both before
+       and after the change.
+     - high
+     - The completion clears ``commit_pending`` ahead of a commit written in the same
+       cycle. That commit joins the one completing, because no WL register can change
+       while a commit is pending.
+     - ``config``, with a second commit written in each cycle around a commit's
+       completion
+   * - R14
+     - The specification now keeps ``axi_clk`` within 0.1 ns of ``core_clk`` at the
+       bridge at every corner, but the clock-tree hook balances them at the slow corner
+       only. With that hook, runs ``top-r3`` and ``top-r5`` read 0.128 and 0.169 ns at
+       the fast corner (record ``top-final``). With the bridge beside the AXI slave
+       the crossing paths are short, so this skew adds to their hold checks.
+     - low
+     - The limit stands at every corner. Both sides of the balance are built so
+       that they scale alike across corners, and an own check reads the skew at the
+       bridge on the routed database at the slow and fast corners.
+     - ``bridge_skew`` in ``make signoff``
+   * - R15
+     - The north strip's count leaves out ``commit_done`` and ``unassigned_count`` (4
+       wires) from the distributor to the bridge, and ``window_drop`` from the copy
+       decision. These now run from the centre to the west end. The busiest stretch
+       then carries about 233 wires, not 228 (227 in the text below the table), which
+       leaves about 47 of the 280 routable tracks.
+     - low
+     - Add the status wires to the table and correct the totals. The strip's height
+       stays.
+     - top-level global route, no overflow, with the crossings at x = 2,400 um counted
+   * - R16
+     - A write to partition 3 is cut by an AXI reset just after its request leaves the
+       bridge. The bridge drops its acknowledge at once but starts no access until the
+       chained answer is back, 9 cycles after it sees the reset (6 before the change).
+       The interface document gives 4. The ports show no difference, because a
+       minimum-length AXI reset keeps the bridge's view of it low for 11 or 12 cycles.
+     - low
+     - The interface document gives 9 cycles and states that they end inside a
+       minimum-length AXI reset.
+     - ``reset_axi`` and ``reset_core``, with the sweep also run on a partition 3
+       register (it now cuts only a top register and a partition 1 register)

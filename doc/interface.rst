@@ -189,8 +189,10 @@ Accesses cut by a reset
        below for the first cycles of the reset.
    * - AXI reset asserted after an access was accepted
      - No response is given. A write leaves its register either unchanged or
-       written once. The core side never performs the access twice and returns to
-       idle within 4 ``core_clk`` cycles after the reset is seen.
+       written once. The core side never performs the access twice. It returns to
+       idle within 9 ``core_clk`` cycles after the reset is seen, once the answer of a
+       partition access has come back along the return chain. A minimum-length AXI
+       reset lasts longer than that.
    * - Access in the first cycle after a reset ends
      - It waits until both sides are out of reset and is then performed normally.
 

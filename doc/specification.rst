@@ -247,7 +247,10 @@ Configuration
 ~~~~~~~~~~~~~
 
 The WL registers (sector ranges, ``BASE``, ``SCALE``, ``GAIN`` and ``DUP``) are
-written to shadow copies. Writing 1 to ``CTRL.commit`` loads them at the next
+written to shadow copies. The sector ranges have two equal shadow copies: the bridge
+keeps one for reads, and the sector decode keeps the one that it loads. A range write
+updates the bridge's copy and is sent on over the ``cfg_`` bus in the next cycle, with
+a range-write strobe in place of a partition request, to the decode's copy. Writing 1 to ``CTRL.commit`` loads them at the next
 strobe: the distributor loads its ranges at that strobe and passes the load with
 the strobe down its pipeline, so each partition loads at its own strobe of the same
 window. A partition uses one working copy for binning and seeds of a window and
@@ -452,8 +455,8 @@ overflowed on Metal4 at the partitions' north edge (run record ``bands``).
      - about 100 um
      - ``stub_`` input registers in the middle of the north edge, sector decode, the
        shared lane bus, a register stage over each partition's input pins, the
-       ``cfg_`` bus, the register bridge just west of the sector decode. At the west
-       end, the AXI slave and the reset synchronizers.
+       ``cfg_`` bus. At the west end, the AXI slave, the register bridge and the reset
+       synchronizers.
    * - Middle band
      - 1,443 um
      - ``u_sector0`` (west) to ``u_sector3`` (east) side by side, with channels of at
@@ -478,30 +481,40 @@ The busiest stretch of the north strip carries these wires (design review, R5):
      - 144
    * - Strobe and commit
      - 2
-   * - ``cfg_`` requests (one per partition), write, address, write data, busy
-     - 46
+   * - ``cfg_`` requests (one per partition), write, address, write data, busy, range
+       write
+     - 47
    * - ``cfg_`` return: acknowledge, error and read data
      - 34
    * - Partition reset
      - 1
+   * - Status to the bridge: commit done, unassigned count, window drop
+     - 5
    * - Total
-     - 227
+     - 233
 
-The return is one bus for all four partitions. The bridge addresses one partition at a
-time, and the register stage at each partition's pins passes its return only with its
-acknowledge, so the four returns are combined by an OR.
+The return is one bus for all four partitions, chained from east to west. The bridge
+addresses one partition at a time, and the register stage at each partition's pins
+passes its partition's answer only with its acknowledge. Each stage ORs that answer into
+the answer registered by the stage to its east and registers the result, and the bridge
+takes the answer of the westmost stage. A partition's answer therefore reaches the
+bridge one cycle later for each partition west of it, 1 to 4 cycles after it leaves the
+partition. The bridge waits for the acknowledge, so the extra cycles only lengthen an
+access.
 
 The placed netlist carries more than this count. The lane bus splits into a west and an
-east branch of 128 bits at the centre, and the 112 shadow range bits run from the bridge
-to the sector decode. With the bridge at the west end, about 640 nets crossed the strip
-at x = 2,400 um. With the bridge at the centre and placement regions that hold each
-partition's stages over it, about 490 cross there (run record ``top-route``). The
-bridge therefore sits at the centre, and its ``axi_clk`` side is reached by the
-``axi_clk`` tree from the west edge.
+east branch of 128 bits at the centre. With the bridge at the centre, its AXI side's 80
+access wires ran the strip from the west end, its own logic sat in the busiest stretch,
+about 490 nets crossed the strip at x = 2,400 um, and the access paths missed setup by
+11.6 ns on wires that the router sent round the congestion (run record ``top-final``).
+The bridge therefore sits at the west end beside the AXI slave, so no ``axi_clk`` path
+leaves the west end. Only the ``cfg_`` bus runs east from it, and the sector decode
+keeps its own copy of the ranges, written over that bus, instead of 112 shadow range
+wires from the bridge.
 
 Metal3 and Metal5 run east-west on a 0.48 um track pitch, so a 100 um strip has 416
 tracks. At the routable share of the review's count (168 of 250 tracks, 67%) about 280
-remain. The 227 wires leave about 50 tracks for the distributor's own wiring. An 80 um
+remain. The 233 wires leave about 47 tracks for the distributor's own wiring. An 80 um
 strip would give about 220 tracks, which is too few.
 
 Middle band and partition
@@ -685,7 +698,7 @@ places its buffers at fixed points and taps it for these sinks:
    * - Tap
      - Sinks
    * - West end
-     - core side of the register bridge, reset synchronizers, configuration registers
+     - register bridge, reset synchronizers
    * - Over each partition
      - the partition's clock pin (north edge, middle), its input register stage
    * - Center
@@ -709,10 +722,10 @@ through the congested bridge area was sent round through a channel and the south
 (6.5 mm of guides for a 494 um segment, run ``top-x1`` in record ``top-final``), which
 made its branches 1.6 ns late at the fast corner.
 
-``axi_clk`` enters beside ``core_clk`` and has a small tree of its own. The hook
-balances it against ``core_clk`` at the register bridge, so that the AXI-side handshake
-registers see ``axi_clk`` within 0.1 ns of the ``core_clk`` arrival at the core-side
-registers.
+``axi_clk`` enters beside ``core_clk`` and has a small tree of its own at the west end.
+The hook balances it against ``core_clk`` at the register bridge, so that the AXI-side
+handshake registers see ``axi_clk`` within 0.1 ns of the ``core_clk`` arrival at the
+core-side registers at every corner.
 
 The readout macros' read path has about 1.1 ns of margin (see Sizes and margins), and
 its capture registers must abut the data pins. If placed timing shows that the capture

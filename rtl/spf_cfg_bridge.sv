@@ -16,11 +16,10 @@ module spf_cfg_bridge (
     output logic [7:0]       cfg_addr,
     output logic [31:0]      cfg_wdata,
     output logic             cfg_busy,
-    input  logic [3:0]       cfg_ack,
-    input  logic [3:0][31:0] cfg_rdata,
-    input  logic [3:0]       cfg_err,
-    output logic [3:0][13:0] sector_low_shadow,
-    output logic [3:0][13:0] sector_high_shadow,
+    input  logic             cfg_ack,
+    input  logic [31:0]      cfg_rdata,
+    input  logic             cfg_err,
+    output logic             range_write,
     input  logic             commit_done,
     input  logic [2:0]       unassigned_count,
     input  logic             window_drop
@@ -66,9 +65,9 @@ module spf_cfg_bridge (
             unassigned_seen <= '0;
             drop_seen <= 1'b0;
         end else begin
-            answer_valid <= |cfg_ack;
-            answer_rdata <= cfg_rdata[0] | cfg_rdata[1] | cfg_rdata[2] | cfg_rdata[3];
-            answer_err <= |cfg_err;
+            answer_valid <= cfg_ack;
+            answer_rdata <= cfg_rdata;
+            answer_err <= cfg_err;
             done_seen <= commit_done;
             unassigned_seen <= unassigned_count;
             drop_seen <= window_drop;
@@ -115,6 +114,8 @@ module spf_cfg_bridge (
     logic [15:0] unassigned;
     logic [15:0] win_drop;
     logic [16:0] unassigned_sum;
+    logic [3:0][13:0] sector_low_shadow;
+    logic [3:0][13:0] sector_high_shadow;
 
     assign write_ctrl = top_access & access_write & (word == WORD_CTRL);
     assign write_range = top_access & access_write & word_sector & ~commit_pending;
@@ -131,11 +132,14 @@ module spf_cfg_bridge (
             win_drop <= '0;
         end else begin
             // A commit written while one is pending joins it, because no WL
-            // register can change until the pending one has loaded.
-            if (write_ctrl && access_wdata[0]) begin
-                commit_pending <= 1'b1;
-            end else if (done_seen) begin
+            // register can change until the pending one has loaded. That
+            // holds in the cycle in which the pending one finishes too, so the
+            // finish clears the flag first. Kept set, the flag would hold the
+            // sector decode's load taken, and no commit would ever finish.
+            if (done_seen) begin
                 commit_pending <= 1'b0;
+            end else if (write_ctrl && access_wdata[0]) begin
+                commit_pending <= 1'b1;
             end
             if (write_range) begin
                 if (word[0]) begin
@@ -193,14 +197,26 @@ module spf_cfg_bridge (
             state <= IDLE;
             outstanding <= 1'b0;
             cfg_req <= '0;
+            range_write <= 1'b0;
             cfg_write <= 1'b0;
             cfg_addr <= '0;
             cfg_wdata <= '0;
         end else begin
             cfg_req <= '0;
+            range_write <= 1'b0;
             if (answer_valid) begin
                 outstanding <= 1'b0;
             end
+
+            // Send a range write on to the sector decode
+            // The decode keeps its own copy of the ranges, written from the bus,
+            // and the copy here serves reads.
+            if (write_range) begin
+                range_write <= 1'b1;
+                cfg_addr <= {word, 2'b00};
+                cfg_wdata <= access_wdata;
+            end
+
             case (state)
                 IDLE: begin
                     if (start && sector_region) begin

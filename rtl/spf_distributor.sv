@@ -7,8 +7,9 @@ module spf_distributor (
     input  logic [3:0]           stub_valid,
     input  logic [127:0]         stub_data,
     input  logic                 stub_window,
-    input  logic [3:0][13:0]     sector_low_shadow,
-    input  logic [3:0][13:0]     sector_high_shadow,
+    input  logic                 range_write,
+    input  logic [7:0]           range_addr,
+    input  logic [13:0]          range_data,
     input  logic                 commit_request,
     output logic                 commit_done,
     output logic [2:0]           unassigned_count,
@@ -40,12 +41,10 @@ module spf_distributor (
         input_data <= stub_data;
     end
 
-    // Local copies of the bridge's commit flag and shadow ranges
+    // Local copy of the bridge's commit flag
     // The keep stops synthesis from sharing the flag with the equal cfg_busy
     // registers at the partition pins, which sit up to half the block away.
-    logic             commit_armed;
-    logic [3:0][13:0] shadow_low;
-    logic [3:0][13:0] shadow_high;
+    logic commit_armed;
 
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
@@ -56,13 +55,27 @@ module spf_distributor (
         end
     end
 
+    // Shadow ranges, written from the configuration bus
+    // The bridge sends each range write on the bus in the cycle after it
+    // updates its own copy, which serves reads.
+    logic [5:0]       range_word;
+    logic [1:0]       range_index;
+    logic [3:0][13:0] shadow_low;
+    logic [3:0][13:0] shadow_high;
+
+    assign range_word = range_addr[7:2];
+    assign range_index = 2'(range_word[3:1] - 3'd2);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             shadow_low <= '0;
             shadow_high <= '0;
-        end else begin
-            shadow_low <= sector_low_shadow;
-            shadow_high <= sector_high_shadow;
+        end else if (range_write) begin
+            if (range_word[0]) begin
+                shadow_high[range_index] <= range_data;
+            end else begin
+                shadow_low[range_index] <= range_data;
+            end
         end
     end
 

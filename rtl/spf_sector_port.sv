@@ -13,6 +13,9 @@ module spf_sector_port (
     output logic        bus_ack,
     output logic [31:0] bus_rdata,
     output logic        bus_err,
+    input  logic        chain_ack,
+    input  logic [31:0] chain_rdata,
+    input  logic        chain_err,
     output logic        sector_rst_n,
     output logic        in_keep,
     output logic        cfg_req,
@@ -66,16 +69,19 @@ module spf_sector_port (
         cfg_wdata <= bus_wdata;
     end
 
-    // Answers, zero unless acknowledged so that they can be ORed
+    // Merge the answer into the return chain
+    // Answers are zero unless acknowledged, and the bridge addresses one
+    // partition at a time, so the port ORs its own answer into the one that
+    // comes from the port to its east and registers the result.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bus_ack <= 1'b0;
             bus_rdata <= '0;
             bus_err <= 1'b0;
         end else begin
-            bus_ack <= cfg_ack;
-            bus_rdata <= cfg_ack ? cfg_rdata : '0;
-            bus_err <= cfg_ack & cfg_err;
+            bus_ack <= cfg_ack | chain_ack;
+            bus_rdata <= (cfg_ack ? cfg_rdata : '0) | chain_rdata;
+            bus_err <= (cfg_ack & cfg_err) | chain_err;
         end
     end
 

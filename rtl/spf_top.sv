@@ -103,11 +103,10 @@ module spf_top (
     logic [7:0]       bus_addr;
     logic [31:0]      bus_wdata;
     logic             bus_busy;
-    logic [3:0]       bus_ack;
-    logic [3:0][31:0] bus_rdata;
-    logic [3:0]       bus_err;
-    logic [3:0][13:0] sector_low_shadow;
-    logic [3:0][13:0] sector_high_shadow;
+    logic [4:0]       bus_ack;
+    logic [4:0][31:0] bus_rdata;
+    logic [4:0]       bus_err;
+    logic             range_write;
     logic             commit_done;
     logic [2:0]       unassigned_count;
     logic             window_drop;
@@ -128,11 +127,10 @@ module spf_top (
         .cfg_addr          (bus_addr),
         .cfg_wdata         (bus_wdata),
         .cfg_busy          (bus_busy),
-        .cfg_ack           (bus_ack),
-        .cfg_rdata         (bus_rdata),
-        .cfg_err           (bus_err),
-        .sector_low_shadow (sector_low_shadow),
-        .sector_high_shadow(sector_high_shadow),
+        .cfg_ack           (bus_ack[0]),
+        .cfg_rdata         (bus_rdata[0]),
+        .cfg_err           (bus_err[0]),
+        .range_write       (range_write),
         .commit_done       (commit_done),
         .unassigned_count  (unassigned_count),
         .window_drop       (window_drop)
@@ -154,8 +152,9 @@ module spf_top (
         .stub_valid        (stub_valid),
         .stub_data         (stub_data),
         .stub_window       (stub_window),
-        .sector_low_shadow (sector_low_shadow),
-        .sector_high_shadow(sector_high_shadow),
+        .range_write       (range_write),
+        .range_addr        (bus_addr),
+        .range_data        (bus_wdata[13:0]),
         .commit_request    (bus_busy),
         .commit_done       (commit_done),
         .unassigned_count  (unassigned_count),
@@ -212,6 +211,11 @@ module spf_top (
     logic [3:0][31:0] cfg_rdata;
     logic [3:0]       cfg_err;
 
+    // Return chain from east to west, ending at the bridge
+    assign bus_ack[4] = 1'b0;
+    assign bus_rdata[4] = '0;
+    assign bus_err[4] = 1'b0;
+
     for (genvar sector = 0; sector < 4; sector++) begin : g_port
         spf_sector_port u_port (
             .clk           (core_clk),
@@ -226,6 +230,9 @@ module spf_top (
             .bus_ack       (bus_ack[sector]),
             .bus_rdata     (bus_rdata[sector]),
             .bus_err       (bus_err[sector]),
+            .chain_ack     (bus_ack[sector + 1]),
+            .chain_rdata   (bus_rdata[sector + 1]),
+            .chain_err     (bus_err[sector + 1]),
             .sector_rst_n  (sector_rst_n[sector]),
             .in_keep       (sector_keep[sector]),
             .cfg_req       (cfg_req[sector]),

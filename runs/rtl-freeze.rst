@@ -34,3 +34,34 @@ The outline that 52% utilization gives was derived from the synthesis of this RT
 The synthesized areas are the flow's (``1_synth`` of runs ``sector-r3`` and
 ``top-p3``). The scan flip-flops' extra area comes from the Liberty areas of the scan and
 plain flip-flops.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Checks run again
+   * - The register bridge moves to the west end beside the AXI slave. The sector
+       decode keeps its own shadow copy of the sector ranges, written over the ``cfg_``
+       bus by a range-write strobe one cycle after the bridge's copy, which serves
+       reads. The partitions' answers return on one bus chained from port to port
+       (``spf_cfg_bridge``, ``spf_distributor``, ``spf_sector_port``, ``spf_top``).
+     - The routed top of run ``top-t1`` (record ``top-final``): with the bridge at the
+       centre, about 490 nets crossed the north strip at x = 2,400 um against the 227
+       planned, the access paths from the AXI slave at the west end missed setup by
+       11.6 ns on detoured wires, and 58 slew and 17 capacitance violations sat on the
+       same nets. The partition and its pins do not change.
+     - bench, coverage and mutants of the top (sign-off's own checks). The top's
+       synthesis gives 8,895,505 um2 for the block with the partitions as views, 1,782
+       um2 more than before, and 4,362 flip-flops outside the partitions, 25 fewer.
+   * - A commit written in the cycle in which the pending commit completes joins it:
+       the completion now clears ``commit_pending`` first (``spf_cfg_bridge``).
+     - Design review R13: written in that cycle, the second commit kept the flag set,
+       the sector decode's load stayed taken, and no commit completed again until a
+       core reset. A directed simulation showed it on the RTL before and after the
+       bridge's move.
+     - bench, with the ``config`` test's sweep of a second commit around a commit's
+       completion, which fails on the RTL before the fix.

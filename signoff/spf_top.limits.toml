@@ -83,3 +83,9 @@ max = 10
 [[goal]]
 figure = "bench_readout_latency"
 max = 200
+
+# Outline fixed at RTL freeze: die 6,462.72 x 1,844.64 um (3.5:1, 52% utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 11920000
+max = 11923000
