@@ -31,6 +31,8 @@ module spf_top_tb;
   localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] UNASSIGNED = 12'h040;
   localparam logic [11:0] WIN_DROP = 12'h044;
+  localparam logic [7:0] BASE = 8'h80;
+  localparam logic [7:0] GAIN = 8'h88;
   localparam logic [7:0] SEED_FULL = 8'hC0;
   localparam logic [7:0] BIN_FULL = 8'hC4;
   localparam logic [7:0] BIN_RANGE = 8'hC8;
@@ -204,6 +206,10 @@ module spf_top_tb;
 
   function automatic logic [11:0] part_reg(input int sector, input logic [7:0] offset);
     return 12'((sector + 1) * 'h100) | 12'(offset);
+  endfunction
+
+  function automatic logic [11:0] sect_hi(input int sector);
+    return 12'(12'h014 + 8 * sector);
   endfunction
 
   //--------------------------------------------------------------------------
@@ -1146,8 +1152,8 @@ module spf_top_tb;
   endtask
 
   // One access cut by a reset: which = 1 core, 2 axi, 3 both
-  task automatic cut_access(input int which, input bit is_write, input int parity, input int offset);
-    logic [11:0] target;
+  task automatic cut_access(input int which, input logic [11:0] target, input bit is_write, input int parity,
+                            input int offset);
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] value;
@@ -1165,7 +1171,6 @@ module spf_top_tb;
     int r_before;
     int taken_in_reset;
 
-    target = which == 2 ? 12'h010 : part_reg(1, 8'h14);
     old_value = 32'h0000_0100 + 32'(offset);
     new_value = which == 2 ? 32'h0000_0200 + 32'(offset) : 32'h0011_0222;
 
@@ -1256,28 +1261,63 @@ module spf_top_tb;
         fail($sformatf("register holds 0x%0h after a write cut by an AXI reset", value));
       write_ok(target, 32'h0000_0300);
       read_expect(target, 32'h0000_0300);
-      read_expect(12'h02C, 32'd16383);
+      read_expect(sect_hi(3), 32'd16383);
     end
   endtask
 
   // Measure one undisturbed access, then cut one in every core cycle it spans
-  task automatic reset_sweep(input int which);
+  task automatic target_sweep(input int which, input logic [11:0] target);
     longint start;
     int span;
-    logic [11:0] target;
-    target = which == 2 ? 12'h010 : part_reg(1, 8'h14);
+    string kind;
     axi_step();
     start = core_cycle;
     write_ok(target, 32'h55, 1'b1);
     span = int'(core_cycle - start);
-    $display("[%0d] reset sweep: an undisturbed write takes %0d core cycles", core_cycle, span);
+    $display("[%0d] reset sweep on %s: an undisturbed write takes %0d core cycles", core_cycle, reg_name(target),
+             span);
     for (int is_write = 1; is_write >= 0; is_write--)
       for (int parity = 1; parity <= 2; parity++) begin
+        if (is_write)
+          kind = "write";
+        else
+          kind = "read";
         $display("[%0d] reset sweep: %s cut in each cycle, %0d or %0d accesses since the last reset", core_cycle,
-                 is_write ? "write" : "read", parity, parity + 1);
+                 kind, parity, parity + 1);
         for (int offset = 0; offset <= span + 2; offset++)
-          cut_access(which, 1'(is_write), parity, offset);
+          cut_access(which, target, 1'(is_write), parity, offset);
       end
+  endtask
+
+  // A partition answer passes the return stages of the partitions west of it,
+  // so partitions 2 and 3 are cut with their answer still on its way. The AXI
+  // reset sweep runs during traffic, so it cuts window-loaded registers and
+  // puts their values back after it. Partition 3 goes first, while the
+  // traffic lasts.
+  task automatic reset_sweep(input int which);
+    logic [11:0] targets [$];
+    logic [31:0] saved [$];
+    logic [31:0] value;
+    logic [1:0] resp;
+    int status;
+    if (which == 2)
+      targets = '{part_reg(3, BASE), 12'h010, part_reg(2, BASE)};
+    else if (which == 1)
+      targets = '{part_reg(1, 8'h14), part_reg(2, 8'h14), part_reg(3, 8'h14)};
+    else
+      targets = '{part_reg(1, 8'h14)};
+    if (which == 2)
+      foreach (targets[i]) begin
+        axi_read(targets[i], value, resp, status);
+        if (status != DONE || resp != 2'b00)
+          fail($sformatf("read %s before the reset sweep answered %b", reg_name(targets[i]), resp));
+        saved.push_back(value);
+      end
+    foreach (targets[i])
+      target_sweep(which, targets[i]);
+    if (which == 2)
+      foreach (targets[i])
+        write_ok(targets[i], saved[i]);
   endtask
 
   // Reset values seen by an access in the first cycle after a core reset
@@ -1319,7 +1359,7 @@ module spf_top_tb;
           stop_at_strobe_after = int'(core_cycle);
         pulse_reset(which != 2, which != 1);
         if (which == 2) begin
-          read_expect(12'h02C, 16383, 1'b1);
+          read_expect(sect_hi(3), 16383, 1'b1);
           $display("[%0d] AXI reset sweep during traffic", core_cycle);
           reset_sweep(which);
         end else begin
@@ -1406,10 +1446,142 @@ module spf_top_tb;
     read_table(1);
   endtask
 
+  //--------------------------------------------------------------------------
+  // Second commit around the completion of a pending one
+
+  // The sweep moves sector 3's upper end between the top of the phi range and
+  // COMMIT_NARROW_HIGH. No other sector reaches COMMIT_PHI, both after the
+  // config segment and after a core reset, so stubs there lie in no sector
+  // exactly when the narrow end is loaded.
+  localparam int WINDOW_CYCLES = 48;
+  localparam int COMMIT_PHI = 16100;
+  localparam int COMMIT_NARROW_HIGH = 15871;
+  localparam int COMMIT_STUB_CYCLES = 4;
+  localparam int COMMIT_WRITE_DELAY = 20;
+  localparam int COMMIT_SETTLE = 16;
+  localparam int COMMIT_LAST_DELAY = 24;
+
+  longint strobe_cycle = -1000;
+
+  // Drive a strobe with no stubs, a window or more after the last one
+  task automatic drive_strobe();
+    while (core_cycle + 1 - strobe_cycle < WINDOW_CYCLES)
+      @(negedge core_clk);
+    stub_window = 1'b1;
+    strobe_cycle = core_cycle + 1;
+    @(negedge core_clk);
+    stub_window = 1'b0;
+  endtask
+
+  // Outer stubs only, so that no pair can form
+  task automatic drive_outer_stubs(input int phi, input int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      stub_valid = 4'b1100;
+      stub_data = {14'(phi), 10'(32 * i + 1), 5'd0, 3'd3, 14'(phi), 10'(32 * i), 5'd0, 3'd2, 64'd0};
+      @(negedge core_clk);
+    end
+    stub_valid = '0;
+    stub_data = '0;
+  endtask
+
+  // Write one setting and commit it
+  task automatic request_setting(input bit narrow, input int gain);
+    write_ok(sect_hi(3), narrow ? COMMIT_NARROW_HIGH : 16383);
+    write_ok(part_reg(3, GAIN), 32'(gain));
+    write_ok(CTRL, 1);
+    read_expect(CTRL, 1);
+  endtask
+
+  // A strobe ends every commit, and the next window uses the setting
+  task automatic check_setting(input bit narrow, input int gain, input string when);
+    logic [31:0] value;
+    logic [1:0] resp;
+    int status;
+    drive_strobe();
+    repeat (COMMIT_SETTLE) @(negedge core_clk);
+    axi_read(CTRL, value, resp, status, 1'b1);
+    if (status == DONE && (resp != 2'b00 || value != 0))
+      fail($sformatf("CTRL = 0x%0h (%b) %0d cycles after the next strobe (%s), expected the commit done",
+                     value, resp, COMMIT_SETTLE, when));
+    write_ok(UNASSIGNED, 0);
+    @(negedge core_clk);
+    drive_outer_stubs(COMMIT_PHI, COMMIT_STUB_CYCLES);
+    repeat (COMMIT_SETTLE) @(negedge core_clk);
+    axi_read(UNASSIGNED, value, resp, status);
+    if (status == DONE && (resp != 2'b00 || value != (narrow ? 2 * COMMIT_STUB_CYCLES : 0)))
+      fail($sformatf("UNASSIGNED = %0d (%b) for stubs at phi %0d, expected %0d with SECT_HI[3] %0d loaded (%s)",
+                     value, resp, COMMIT_PHI, narrow ? 2 * COMMIT_STUB_CYCLES : 0,
+                     narrow ? COMMIT_NARROW_HIGH : 16383, when));
+    read_expect(sect_hi(3), narrow ? COMMIT_NARROW_HIGH : 16383);
+    read_expect(part_reg(3, GAIN), 32'(gain));
+  endtask
+
+  // Commit the narrow range end, write a second commit strobe_delay cycles
+  // before or after the strobe that loads it, then commit the full range end
+  task automatic commit_point(input int strobe_delay);
+    logic [1:0] resp;
+    int status;
+    int errors_before;
+    int lag;
+    string when;
+    errors_before = errors;
+    lag = COMMIT_WRITE_DELAY - strobe_delay;
+    if (lag < 0)
+      when = $sformatf("second commit raised on AXI %0d cycles before the loading strobe", -lag);
+    else
+      when = $sformatf("second commit raised on AXI %0d cycles after the loading strobe", lag);
+
+    // Narrow range end with a second commit against its strobe
+    request_setting(1'b1, strobe_delay);
+    while (core_cycle + 1 - strobe_cycle < WINDOW_CYCLES)
+      axi_step();
+    axi_step();
+    fork
+      begin
+        repeat (COMMIT_WRITE_DELAY) @(negedge core_clk);
+        axi_write(CTRL, 1, resp, status, 1'b1);
+      end
+      begin
+        repeat (strobe_delay) @(negedge core_clk);
+        drive_strobe();
+      end
+    join
+    if (status == DONE && resp != 2'b00)
+      fail($sformatf("second commit answered %b", resp));
+    check_setting(1'b1, strobe_delay, when);
+
+    // Full range end by a later commit
+    request_setting(1'b0, strobe_delay + 100);
+    check_setting(1'b0, strobe_delay + 100, {"later commit, ", when});
+
+    // Restart from a core reset, since a commit left pending blocks every later one
+    if (errors != errors_before) begin
+      $display("[%0d] commit sweep: core reset after the failed point", core_cycle);
+      @(negedge core_clk);
+      pulse_reset(1'b1, 1'b0);
+      repeat (8) @(negedge core_clk);
+    end
+  endtask
+
+  // End any commit left by the segment, then start from the full range end
+  task automatic commit_sweep();
+    $display("[%0d] commit sweep: strobe, then the full range end committed", core_cycle);
+    drive_strobe();
+    repeat (COMMIT_SETTLE) @(negedge core_clk);
+    read_expect(CTRL, 0, 1'b1);
+    request_setting(1'b0, 200);
+    check_setting(1'b0, 200, "first commit of the sweep");
+    $display("[%0d] second commit written in each cycle from %0d cycles before to %0d after a strobe that loads",
+             core_cycle, COMMIT_LAST_DELAY - COMMIT_WRITE_DELAY, COMMIT_WRITE_DELAY);
+    for (int strobe_delay = 0; strobe_delay <= COMMIT_LAST_DELAY; strobe_delay++)
+      commit_point(strobe_delay);
+  endtask
+
   task automatic run_config();
     run_segment("seg0");
     write_before_read();
     table_sweep();
+    commit_sweep();
   endtask
 
   initial begin
