@@ -2,50 +2,132 @@ Integration notes
 =================
 
 ``spf_top`` is the stub-pair finder of the tracker concentrator, a hard block in IHP
-SG13G2 at 120 MHz. It sits between the aligner, which faces its north edge, and the
-readout, which faces its south edge, and it is configured over AXI4-Lite from its west
-edge. Its core is 6,379 um by 1,823 um and its die 6,462.72 um by 1,844.64 um (aspect
-ratio 3.5:1), derived from the synthesis at 52% utilization. That outline is fixed.
+SG13G2 at 120 MHz. It takes stubs from the aligner on its north edge, sends pairs to the
+readout on its south edge, and is configured over AXI4-Lite from its west edge. The
+block holds four copies of the hardened partition ``spf_sector`` and two readout
+macros, so its views are built from the partition's abstract.
 
-Nothing below is built yet. Every view, pitch and pin position here is the plan, and
-this document is updated as each is built.
+The block is not signed off. The figures below come from the top's routed database of
+run ``top-t1`` and the partition's of run ``sector-eco2``, with sign-off's runs on those
+databases. Each table names its run, and the tables are refreshed when the block closes.
+Figures that rest on the partition's abstract are estimates, and the tables say so.
 
-Pins
-----
+Placement and pins
+------------------
 
-The pin sides are fixed. The order below is planned, and the positions are confirmed
-once the top-level pin placement is built.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 6,462.72 um by 1,844.64 um, aspect ratio 3.5:1
+   * - Core
+     - 6,379.2 um by 1,821.96 um
+   * - North edge
+     - faces the aligner (``stub_`` pins)
+   * - South edge
+     - faces the readout (``pair_`` pins)
+   * - West edge
+     - clocks, resets, AXI4-Lite, scan and test pins
+   * - East edge
+     - no pins
+   * - Routing inside the block
+     - Metal1 to Metal5 and TopMetal1. TopMetal2 is free for the chip.
+
+You place the block unrotated, with its long edges against the aligner and the readout.
+The pins sit on the die edge. The pin order below is from ``top-t1``.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins, in order
-     - Placement (planned)
-   * - North
-     - West to east: ``stub_window``, ``stub_valid[0]`` to ``[3]``, ``stub_data[0]``
-       to ``[127]``
-     - 133 pins on Metal2 at a 2.4 um pitch, centered on the edge (about 320 um)
-   * - South
-     - West to east: ``pair_valid``, ``pair_ready``, ``pair_last``,
-       ``pair_window[0]`` to ``[7]``, ``pair_data[0]`` to ``[63]``
-     - 75 pins on Metal2, spread over the gap between the readout macros (about
-       200 um)
-   * - West, north end
-     - North to south: ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``, then
-       the ``s_axi_`` write address, write data, write response, read address and read
-       data channels, each valid and ready first
-     - 106 pins on Metal3 and Metal5, within the 100 um of the north strip
-   * - West, south end
-     - North to south: ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[19]``,
-       ``scan_out[0]`` to ``[19]``
-     - 42 pins on Metal3, within the 280 um of the south strip
+     - Layer
+     - Centres (um from the lower left corner)
+   * - North, west to east
+     - ``stub_window``, ``stub_valid[0]`` to ``[3]``, ``stub_data[0]`` to ``[127]``
+       (133 pins)
+     - Metal2
+     - x 3,072.96 to 3,389.76, pitch 2.4
+   * - South, west to east
+     - ``pair_valid``, ``pair_ready``, ``pair_last``, ``pair_window[0]`` to ``[7]``,
+       ``pair_data[0]`` to ``[63]`` (75 pins)
+     - Metal2
+     - x 3,142.56 to 3,320.16, pitch 2.4
+   * - West, south end, south to north
+     - ``scan_out[19]`` to ``[0]``, ``scan_in[19]`` to ``[0]``, ``scan_en``,
+       ``test_mode`` (42 pins)
+     - Metal3
+     - y 106.68 to 210.00, pitch 2.52
+   * - West, north end, south to north
+     - ``s_axi_`` read data, read address, write response, write data and write
+       address channels, each with its ready and valid last, then ``axi_rst_n``,
+       ``core_rst_n``, ``axi_clk``, ``core_clk`` (106 pins)
+     - Metal3 and Metal5, alternating
+     - y 1,729.98 to 1,818.18, pitch 0.84
 
-No pin is on the east edge. You will find every port's function and timing in the
-interface document.
+The exact order, with each pin's direction, centre and layer, is generated from the
+final database of each level by ``flow/scripts/pin_order.tcl``, which ``make handoff``
+runs. It writes ``spf_top_pins.txt`` and ``spf_sector_pins.txt`` into the hand-off
+folder. Take positions from those files rather than from this table. You will find
+every port's function and timing in the interface document.
+
+Power
+-----
+
+The block has one supply, VDD and VSS (the SRAMs' ``VDDARRAY!`` is joined to VDD inside
+the block). Its supply pins are the TopMetal1 straps, which run north-south over the
+whole die height. You feed them from TopMetal2 straps of your own, running east-west,
+with TopVia2 arrays wherever a strap of yours crosses a block strap of the same net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Block straps, TopMetal1
+     - 5 um wide, one VDD and one VSS every 75 um. VSS centres at x = 61.76 + 75k um,
+       VDD centres at x = 99.26 + 75k um.
+   * - Chip straps, TopMetal2, as the IR-drop run assumed
+     - east-west, VDD and VSS alternating every 50 um from y = 25 um (VDD at 25 um,
+       VSS at 75 um), so one strap of each net every 100 um
+   * - Connection
+     - TopVia2 at every crossing of a chip strap and a block strap of the same net
+
+The static drop limit of 3% is shared between the levels, because their drops add. The
+top's run takes its sources at the crossings above, so your straps must be at that
+pitch or closer. The drops below are sign-off's, from ``sector-eco2`` and ``top-t1``,
+and the total is ``make measure-ir`` on the same runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+   * - ``spf_sector``, from its Metal5 pins
+     - 1.5%
+     - 0.056%
+     - 0.075%
+   * - ``spf_top``, from the TopMetal2 crossings to the partition pins and its own
+       cells
+     - 1.5%
+     - 0.061%
+     - 0.056%
+   * - Both levels together
+     - 3%
+     - 0.117%
+     - 0.131%
 
 Clocks
 ------
+
+``core_clk`` and ``axi_clk`` enter at the north end of the west edge. ``axi_clk`` is
+``core_clk`` divided by two outside the block, and its rising edges must come with every
+other rising edge of ``core_clk``. The block times the two as one synchronous system, so
+you must deliver the aligned edges at the two ports within 0.2 ns of each other.
 
 .. list-table::
    :header-rows: 1
@@ -53,49 +135,110 @@ Clocks
    * - Port
      - ``func``
      - ``shift``
-     - What the chip provides
    * - ``core_clk``
      - 8.333 ns
      - 50 ns
-     - the core clock
    * - ``axi_clk``
      - 16.666 ns
      - 50 ns
-     - ``core_clk`` divided by two outside the block, rising with every other rising
-       edge of ``core_clk``
 
-The block times the two clocks as one synchronous system, with no synchronizer between
-them. The chip must therefore deliver the aligned rising edges at the two ports within
-0.2 ns of each other. This is a planned figure, and the block's SDC adds it to the
-uncertainty between the two clocks.
+The insertion delay is the mean clock arrival at the level's own registers, counted
+from its clock pin, with an ``sg13g2_buf_4`` driving the pin. Every port budget counts
+from that mean, so you balance your clock to it. The skew column is the farthest port
+register from the mean. Figures from sign-off of ``top-t1`` and ``sector-eco2``, in
+``func`` mode.
 
-Port timing counts from the mean clock arrival at the block's port registers. The
-chip's side of each interface has these delays:
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` insertion delay
+     - ``axi_clk`` insertion delay
+     - Port registers from the mean, ``core_clk``
+     - Partition ``core_clk`` insertion delay
+   * - slow, 1.08 V, 125 C
+     - 6.182 ns
+     - 6.039 ns
+     - 0.230 ns
+     - 2.836 ns
+   * - typical, 1.2 V, 25 C
+     - 3.833 ns
+     - 3.790 ns
+     - 0.144 ns
+     - 1.811 ns
+   * - fast, 1.32 V, -40 C
+     - 2.527 ns
+     - 2.572 ns
+     - 0.132 ns
+     - 1.248 ns
+
+Do not take the insertion delay from the Liberty views. Their clock-tree arcs on
+``core_clk`` give 4.951 ns as the earliest and 3.585 ns as the latest sink at the slow
+corner, which brackets neither each other nor the mean (run record ``handoff-views``).
+
+Port budgets
+------------
+
+Each interface has these delays outside the block, counted from the insertion delay
+above. Every input is timed as driven by ``sg13g2_buf_4`` and every output as loaded
+with 10 fF. The worst slack is sign-off's on ``top-t1``, over the paths that it lists for
+each port.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Delay outside the block
+     - Delay outside (``func``)
+     - Worst setup / hold slack, slow
+     - Worst setup / hold slack, fast
    * - ``stub_*``
      - ``core_clk``
-     - 3.3 ns (input)
-   * - ``pair_*``
+     - 3.3 ns, input
+     - 2.089 / 0.148 ns
+     - 3.784 / -0.037 ns
+   * - ``pair_ready``
      - ``core_clk``
-     - 3.75 ns (input and output)
-   * - ``s_axi_*``
+     - 3.75 ns, input
+     - -0.437 / 0.660 ns
+     - 2.378 / 0.262 ns
+   * - ``pair_valid``, ``pair_last``, ``pair_window``, ``pair_data``
+     - ``core_clk``
+     - 3.75 ns, output
+     - 1.987 / 0.570 ns
+     - 3.474 / 0.174 ns
+   * - ``s_axi_*`` inputs
      - ``axi_clk``
-     - 9.0 ns (input and output)
+     - 9.0 ns
+     - 4.267 / 0.470 ns
+     - 6.043 / 0.154 ns
+   * - ``s_axi_*`` outputs
+     - ``axi_clk``
+     - 9.0 ns
+     - 6.657 / 0.448 ns
+     - 7.122 / 0.151 ns
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 4.5 ns, input
+     - -1.199 / 0.165 ns
+     - 1.086 / -0.062 ns
+   * - ``scan_out``
+     - ``core_clk``
+     - 4.5 ns, output
+     - 0.381 / 0.741 ns
+     - 2.083 / 0.273 ns
    * - every port in ``shift``
      - its clock at 50 ns
      - 20 ns
+     - 24.968 / 0.148 ns
+     - 27.253 / -0.062 ns
 
-Every input is timed as driven by ``sg13g2_buf_4``, and every output as loaded with
-10 fF.
+The ``scan_out`` paths of chains 0 to 15 start inside the partitions, so their figures
+rest on the partition's Liberty view and are estimates. ``core_rst_n`` and
+``axi_rst_n`` are asynchronous inputs bounded to one period of their own clock.
 
-Resets and modes
-----------------
+Resets and configuration
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -105,121 +248,175 @@ Resets and modes
      - Behavior
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - Active low, asserted asynchronously, released inside through a two-stage
-       synchronizer. ``pair_valid`` is low and the stub inputs are ignored while it
-       acts. The AXI slave accepts no access until the core side is out of reset.
+     - Active low, asserted asynchronously, released through a two-stage synchronizer.
+       ``pair_valid`` is low and the stub inputs are ignored while it acts. The AXI
+       slave accepts no access until the core side is out of reset.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - Active low, asserted asynchronously, released inside through a two-stage
-       synchronizer. Traffic and the core registers are unaffected.
+     - Active low, asserted asynchronously, released through a two-stage synchronizer.
+       Traffic and the core registers are unaffected.
 
-The two resets may be asserted alone or together, in any order. The specification,
-Resets, states what each clears and what the other side sees.
+Both clocks must run while a reset is asserted, because the lengths are counted in
+their cycles. The two resets may be asserted alone or together and released in any
+order. An access in flight is answered or abandoned as the interface document states.
 
-.. list-table::
-   :header-rows: 1
+Every register resets to 0, so after each core reset you must configure the block
+before the first strobe on ``stub_window``:
 
-   * - Mode
-     - ``scan_en``
-     - ``test_mode``
-     - Notes
-   * - ``func``
-     - 0
-     - 0
-     - normal operation
-   * - ``shift``
-     - 1
-     - 1
-     - both clocks at 50 ns, clock gates open, reset synchronizers bypassed, so the
-       reset ports act directly on the flip-flops
+1. Write ``SECT_LO[k]`` and ``SECT_HI[k]`` of the four sectors.
+2. Write each partition's ``BASE``, ``SCALE``, ``GAIN``, ``DUP`` and its 32 ``TOL``
+   entries.
+3. Write 1 to ``CTRL.commit``. The settings are loaded at the next strobe, and the bit
+   reads 0 again once every partition has loaded them.
 
-There are 20 scan chains. Chains 0 to 18 shift on ``core_clk`` and chain 19 on
-``axi_clk``. The longest is planned at about 2,450 flip-flops.
+Until that commit is loaded every stub lies in no sector and is counted in
+``UNASSIGNED``. The
+register map and the values of the design workload are in the interface document and
+the specification.
 
-Power grid
-----------
+Scan
+----
 
-The block uses Metal1 to Metal5 for signals and its own grid, and TopMetal1 for the
-straps that the chip connects to. TopMetal2 is left entirely to the chip.
+In ``shift`` mode you hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
+50 ns (20 MHz). The clock gates are then open and the reset synchronizers bypassed, so
+the reset ports act on every flip-flop. The lengths are from the shift simulation of
+``top-t1`` (``make scan-shift-top``), which passed on every chain.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Plan
-   * - Block straps
-     - TopMetal1, north-south over the whole block, VDD and VSS each 5 um wide, one
-       pair every 75 um
-   * - Chip straps
-     - TopMetal2, east-west over the block, VDD and VSS alternating every 50 um, so one
-       strap of each net every 100 um
-   * - Connection
-     - TopVia2 arrays wherever a chip strap crosses a block strap of the same net
-   * - Supply
-     - VDD and VSS only (the SRAMs' ``VDDARRAY!`` is joined to VDD inside the block)
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Length
+   * - 0 to 15
+     - ``core_clk``
+     - partition ``k`` holds chains ``4k`` to ``4k+3``
+     - 2,676, or 2,675 for chains 3, 7, 11 and 15
+   * - 16
+     - ``core_clk``
+     - top
+     - 1,028
+   * - 17
+     - ``core_clk``
+     - top
+     - 1,027
+   * - 18
+     - ``core_clk``
+     - top
+     - 2,241
+   * - 19
+     - ``axi_clk``
+     - top
+     - 91
 
-The block is signed off with its sources at those crossings, so you must place the
-chip's TopMetal2 straps at the planned pitch or closer. The static drop from the crossings to
-every cell is held to 3% of the supply (1.5% in the partitions and 1.5% at the top).
-
-The pitch follows from the north strip, the narrowest band of the top at about 100 um.
-At 100 um per net every band of the block lies under at least one TopMetal2 strap of
-each net, so every band is fed from above rather than along TopMetal1 from its
-neighbor. The drop along TopMetal1 between two crossings is small at that pitch. A rough
-estimate of 200 mW for the block gives about 20 nA per um2, and a 5 um TopMetal1 strap
-(0.021 ohm a square) that serves a 75 um column and is fed every 100 um then drops a few
-microvolts between sources. The pitch is to be confirmed by the top's IR-drop run.
+The longest chain takes 2,676 cycles, 133.8 us, to load.
 
 Hand-off views
 --------------
 
-All views are planned. They are to be built by ``make handoff`` into
-``build/handoff/spf_top/`` from the signed-off or best routed database.
+``make handoff`` puts the views of both levels into ``build/handoff/spf_top/`` and
+``build/handoff/spf_sector/``. It takes them from each level's final database and from
+sign-off's run on that database, and it fails, naming the view, when a view is missing,
+when an abstract is older than its database, or when sign-off read another database.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - Files
+     - Made from
    * - GDS
-     - full layout, the partitions and the 18 SRAMs merged in
+     - ``LEVEL.gds``
+     - the final layout. The top's holds the partitions and the 18 SRAMs.
    * - LEF
-     - abstract: outline, pins with their layers, obstructions on Metal1 to Metal5, and
-       the TopMetal1 straps as supply pins
+     - ``LEVEL.lef``
+     - the level's abstract. The top's supply pins are its TopMetal1 straps.
    * - Liberty
-     - one file per corner: slow (1.08 V, 125 C), fast (1.32 V, -55 C) and typical
-       (1.2 V, 25 C)
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - the level's abstract, one corner a session, in ``func`` mode without a driving
+       cell on the clock pins
+   * - Pin order
+     - ``LEVEL_pins.txt``
+     - ``flow/scripts/pin_order.tcl`` on the final database
    * - Netlist
-     - Verilog of the routed block, with scan
+     - ``LEVEL.v``
+     - sign-off's netlist of the routed layout, with scan
    * - SPEF
-     - one file per corner, from the routed layout
+     - ``LEVEL_CORNER.spef`` for the three corners
+     - sign-off's extraction
    * - SDC
-     - the ``func`` and ``shift`` constraints of the block's ports
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - sign-off's effective constraints of each mode, loads converted to pF by
+       ``scripts/handoff_sdc.py``
 
-The Liberty views are written from an SDC without a driving cell on the clock ports,
-because the timing model would otherwise count that cell into every arc.
+Note these limits of the views:
 
-Partition abstracts
--------------------
+* The top's Liberty, netlist and parasitics treat the partitions as their abstract, so
+  every top figure on a path through a partition is an estimate.
+* The kit's extraction rules are nominal. The slow and fast SPEF are the typical
+  extraction with its capacitance scaled by 1.12 and 0.88 (``C_UNIT`` in the header),
+  with resistance unscaled, as sign-off timed them.
+* The SDC files count port delays from a reference register inside the block (the one
+  nearest the mean arrival at the slow corner), so they need the netlist. With the
+  netlist and SPEF of ``top-t1`` they gave sign-off's slack exactly on the paths
+  compared (run record ``handoff-views``).
+* The SRAM models of the fast Liberty view are the kit's ``fast_1p32V_m55C``, under
+  cells at -40 C.
+* The Liberty views are nominal. They carry neither the 5% on-chip variation that
+  sign-off applies to the block's clock tree nor sign-off's corner scaling of the wire
+  capacitance. Against sign-off they are optimistic, as the table shows.
+
+``make liberty-check`` times each Liberty view in a wrapper under sign-off's own
+constraints and compares every port's slack with sign-off's on the same database. The
+tolerance is 0.05 ns. Differences, model minus sign-off, on ``top-t1`` (run record
+``handoff-views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - slow
+     - +0.135 to +0.676 ns
+     - +0.171 to +0.529 ns
+     - +0.087 to +0.410 ns
+     - -0.351 to -0.078 ns
+   * - typical
+     - +0.108 to +0.317 ns
+     - +0.107 to +0.308 ns
+     - +0.015 to +0.022 ns
+     - -0.020 to -0.014 ns
+   * - fast
+     - +0.052 to +0.226 ns
+     - +0.055 to +0.392 ns
+     - -0.159 to -0.008 ns
+     - +0.007 to +0.134 ns
+
+Until the views are written again, you must take the largest positive difference of
+each column as extra margin when you time the block by its Liberty views.
+
+Partition abstract
+------------------
 
 ``spf_sector`` is hardened once and placed four times (``u_sector0`` to
-``u_sector3``). Its abstract is a LEF (outline 1,570 um by 1,400 um, pins on the
-north and south edges, supply pins on Metal5) and a Liberty timing model for each
-corner, written from its routed database. The top's flow and timing read these views.
+``u_sector3``). Its views in ``build/handoff/spf_sector/`` are what the top was built
+and signed off with. Its outline is 1,570 um by 1,400 um, with 213 pins on the north
+edge and 80 on the south edge, all on Metal2, and supply pins on Metal5.
+
 The LEF obstructs Metal1 to Metal3 over the whole partition. Its Metal5 obstruction
 stops 200 um short of the north and south edges, and its Metal4 obstruction 200 um
-short of the north edge and 100 um short of the south edge. Inside those bands it
-lists only the partition's supply straps and each signal segment or via landing that
-the router left there, grown by 0.6 um, so the top can route over them.
+short of the north edge and 100 um short of the south edge. Inside those bands it lists
+only the partition's supply straps and each signal segment or via landing that the
+router left there, grown by 0.6 um, so the top can route over them.
 
-Beside the Liberty models the abstract writes ``spf_sector_CORNER_latency.txt``, the
-mean clock arrival over the partition's registers from its clock pin, with no driving
-cell on ``core_clk``. The partition's port budgets count from that mean, and the top's
-tree is balanced to it.
-
-Each timing model is written in an OpenSTA session that has only its own corner loaded.
-With several corners loaded, every model would carry the slow corner's clock to output.
-The models are written from the partition's SDC without a driving cell on
-``core_clk``, as for the block's own views. A flat timing run across the hierarchy,
-with each level's netlist and parasitics, checks the paths that cross the partition
-boundary.
+The abstract also writes ``spf_sector_CORNER_latency.txt``, the mean clock arrival over
+the partition's registers, and the top's tree is balanced to it. The partition's
+Liberty views have the same limits as the top's. Against sign-off of ``sector-eco2`` at
+the slow corner they are optimistic by up to 0.308 ns at the inputs and 0.197 ns at the
+outputs, so the top's own sign-off on paths into and out of the partitions is an
+estimate. The flat timing across both levels (``make measure-flat-timing``) covers
+those paths with each level's netlist and parasitics.

@@ -107,6 +107,58 @@ Timing
 
 The lookup schedule is unchanged: reads in cycles 8 to 47, deadline at 48, copy at 56.
 
+Results after the change
+------------------------
+
+The testbench measures both latency bounds and the workload result, and it fails a run
+in which a bound is exceeded or a stub is dropped on the design workload. Its ten runs
+passed on the RTL and on the routed netlists of both levels, each netlist run from three
+random start states and from all ones, with the banks' contents random at the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Measured
+     - Run
+   * - ``lookup_cycles``, longest lookup phase on the design workload
+     - 48 cycles
+     - 41
+     - bench ``workload``
+   * - ``dropped_stubs`` on the design workload
+     - 0
+     - 0
+     - bench ``workload``
+   * - ``seed_latency``, seed issue to accepted pair without conflicts
+     - 10 cycles
+     - 8
+     - bench ``latency``
+   * - ``readout_latency``, window close to its last pair
+     - 200 cycles
+     - 104
+     - bench ``workload``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Run
+     - Result
+   * - RTL
+     - sign-off ``bench`` of both levels
+     - ten runs pass, figures above
+   * - Routed partition, four copies in the top
+     - sign-off ``gatesim`` of ``sector-eco2``
+     - ten runs pass
+   * - Routed top with the routed partitions
+     - sign-off ``gatesim`` of ``top-t1``
+     - ten runs pass
+
+The netlist runs use the cells' function without delays. They show that the routed
+netlists keep the cycle counts of the four-bank lookup. Whether the routed levels meet
+120 MHz is the open setup timing of the README, Status.
+
 Floorplan
 ---------
 

@@ -83,35 +83,6 @@ signoff:
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "signoff: $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) steps failed"; exit 1; fi
 	@echo "signoff: every step passed"
 
-# Hand-off views
-# Netlists and parasitics are sign-off's own, from the run that judged the
-# layout. The constraints are those that sign-off read in each mode, written
-# out whole, so that they need none of the project's helpers. The top's LEF,
-# Liberty and pin order are expected beside its final database, named like
-# the partition's.
-HANDOFF := build/handoff
-HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-handoff_views = $(2)/6_final.gds:$(1).gds $(2)/$(1).lef:$(1).lef $(2)/$(1)_pins.txt:$(1)_pins.txt \
-  $(foreach view,slow typ fast,$(2)/$(1)_$(view).lib:$(1)_$(view).lib) $(3)/layout/final.v:$(1).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(3)/parasitics/$(corner).spef:$(1)_$(corner).spef) \
-  $(foreach mode,func shift,$(3)/timing/$(mode)/slow_1p08V_125C/effective.sdc:$(1)_$(mode).sdc)
-
-handoff:
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/spf_sector $(HANDOFF)/spf_top
-	@missing=0; \
-	for level in spf_sector spf_top; do \
-	  if [ $$level = spf_sector ]; then views="$(call handoff_views,spf_sector,$(SECTOR_ECO_RESULTS),$(SECTOR_OUT))"; \
-	  else views="$(call handoff_views,spf_top,$(TOP_RESULTS),$(TOP_OUT))"; fi; \
-	  for view in $$views; do \
-	    source=$${view%%:*}; target=$(HANDOFF)/$$level/$${view##*:}; \
-	    if [ -f $$source ]; then cp $$source $$target; echo "handoff: $$target"; \
-	    else echo "handoff: FAIL no $$source"; missing=$$((missing + 1)); fi; \
-	  done; \
-	done; \
-	cp doc/rebank.rst $(HANDOFF)/rebank.rst; echo "handoff: $(HANDOFF)/rebank.rst"; \
-	if [ $$missing -gt 0 ]; then echo "handoff: $$missing views are missing"; exit 1; fi
-
 # Bad inputs of the own measures
 # Each must make its measure fail with the message given. The databases and
 # synthesis reports are derived from the real ones.

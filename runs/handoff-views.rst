@@ -1,0 +1,137 @@
+Hand-off views and their Liberty check
+======================================
+
+``make handoff`` built the views of both levels from the final databases of runs
+``sector-eco2`` and ``top-t1`` and from sign-off's runs on them (``build/signoff/``). It
+confirmed that sign-off had read both databases and GDS as they are, and that the top's
+sign-off had read the partition views that are handed over. It took 3 seconds, four
+threads for the pin order.
+
+.. code-block:: text
+
+   pin_order: wrote build/handoff/spf_sector/spf_sector_pins.txt, 293 pins
+   handoff_sdc: wrote build/handoff/spf_sector/spf_sector_func.sdc, 106 loads in pF
+   pin_order: wrote build/handoff/spf_top/spf_top_pins.txt, 356 pins
+   handoff_sdc: wrote build/handoff/spf_top/spf_top_func.sdc, 135 loads in pF
+   handoff: every view of both levels is in build/handoff
+
+Sign-off writes its effective constraints with fF as the command unit, without a
+``set_units`` line, while the kit's Liberty counts in pF. Read as they were, the 10 fF
+loads became 10 pF, and a clock-to-output arc of 6.5 ns read 52.6 ns. The hand-off
+constraints are therefore converted to pF. Read with ``spf_top.v`` and the slow SPEF,
+they gave sign-off's slack on ``pair_data[0]`` (3.563 ns) and ``stub_data[0]``
+(2.554 ns) exactly. The slow and fast SPEF carry ``C_UNIT 1.12 PF`` and
+``C_UNIT 0.88 PF``, since the kit's extraction rules are nominal and sign-off scales
+the capacitance. The target checks that header for each corner.
+
+Liberty against sign-off
+------------------------
+
+``make liberty-check`` (``scripts/liberty_check.tcl``) wraps each Liberty view in a
+netlist of its own, constrains it with sign-off's effective ``func`` constraints of the
+corner, and compares every port's worst setup and hold slack with sign-off's on the
+same database. Sign-off's port delays count from a register inside the block, whose
+arrival it derates late for maximum delays and early for minimum ones (6.49 and 5.87 ns
+at the slow corner, for a mean of 6.18 ns), so the wrapper adds that derated arrival.
+The tolerance is 0.05 ns. The two reset ports are left out, because sign-off bounds
+them by ``set_max_delay`` alone.
+
+No view passes. Differences, model minus sign-off, over all ports:
+
+.. code-block:: text
+
+   level       corner  input setup     input hold      output setup    output hold
+   spf_top     slow    +0.135..+0.676  +0.171..+0.529  +0.087..+0.410  -0.351..-0.078
+   spf_top     typ     +0.108..+0.317  +0.107..+0.308  +0.015..+0.022  -0.020..-0.014
+   spf_top     fast    +0.052..+0.226  +0.055..+0.392  -0.159..-0.008  +0.007..+0.134
+   spf_sector  slow    +0.049..+0.308  +0.150..+0.280  +0.125..+0.197  -0.172..-0.112
+   spf_sector  typ     +0.082..+0.147  +0.089..+0.135  +0.006..+0.018  -0.016..-0.006
+   spf_sector  fast    +0.045..+0.122  +0.022..+0.121  -0.066..-0.040  +0.036..+0.057
+
+   liberty_check: FAIL core_clk clock tree 4.951 to 3.585 ns, sign-off mean arrival 6.182 ns
+   liberty_check: FAIL axi_clk clock tree 5.925 to 5.935 ns, sign-off mean arrival 6.039 ns
+   liberty_check: core_clk clock tree 1.979 to 3.005 ns, sign-off mean arrival 2.836 ns   (spf_sector)
+
+Two causes account for the port differences.
+
+The abstract scripts extract the routed wires themselves, once, with the kit's nominal
+rules and its default via resistances, and use that one extraction at every corner.
+Sign-off sets its own via resistances and scales the capacitance by 1.12 at the slow
+corner and 0.88 at the fast one. The outputs agree at the typical corner and split in
+opposite directions at the other two, which fits. A trial view of the top at the slow
+corner, written in the same way from the same database but with sign-off's slow SPEF
+read in place of the extraction (``build/h2``, not part of the flow), brought every
+output within the tolerance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``spf_top``, slow
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - Abstract's view
+     - +0.135 to +0.676 ns
+     - +0.171 to +0.529 ns
+     - +0.087 to +0.410 ns, 133 over
+     - -0.351 to -0.078 ns, 133 over
+   * - Trial view on sign-off's SPEF
+     - +0.173 to +0.496 ns
+     - +0.163 to +0.462 ns
+     - +0.028 to +0.041 ns, none over
+     - -0.037 to -0.025 ns, none over
+
+The inputs stay optimistic by 5% of the capture register's clock latency and of the
+input's own path to it (``stub_data[0]``: +0.373 ns for setup and +0.370 ns for hold,
+with about 6.3 ns of latency and 1.1 ns of path). ``write_timing_model`` sets the
+derates aside while it writes a model, so its setup and hold arcs hold nominal delays,
+while sign-off derates both. No setting of the tool carries the derate into the arcs.
+
+The clock-tree arcs of the top do not describe the tree. At the slow corner the earliest
+sink of ``core_clk`` is given as 4.951 ns and the latest as 3.585 ns, and neither is near
+the registers' mean of 6.182 ns. Why the tool writes these values was not traced. The
+partition's arcs bracket its mean at every corner.
+
+What follows:
+
+* The integration notes give the insertion delay from sign-off's figures, not from the
+  Liberty views, and the differences above as the margin to add when the block is timed
+  by its views.
+* The abstract scripts (``flow/scripts/top_abstract.tcl``,
+  ``flow/scripts/sector_abstract.tcl``) should read sign-off's SPEF of each corner in
+  place of their own extraction. For the partition this would also make the top's
+  sign-off on boundary paths match the partition's own.
+* The input margin needs either a margin written into the views' check arcs or a
+  statement in the chip's constraints. Neither is done.
+
+The check on a bad input
+------------------------
+
+``make liberty-check-selftest`` derives a slow view of the top whose ``pair_valid``
+leaves 5 ns late (``tests/cases/handoff/late_output.py``) and requires the check to fail
+with that port listed over the tolerance, then requires it to fail on a missing view.
+
+.. code-block:: text
+
+   late_output: pair_valid 5.0 ns late in 2 tables, written to build/h2/liberty_check/selftest/spf_top_slow.lib
+   liberty_check: FAIL pair_valid       hold     1 ports, model minus sign-off +4.453 to +4.453 ns, 1 over 0.05 ns
+   liberty_check: FAIL pair_valid       setup    1 ports, model minus sign-off -4.909 to -4.909 ns, 1 over 0.05 ns
+   liberty-check-selftest: failed as expected on pair_valid 5 ns late
+   liberty-check-selftest: failed as expected on a missing view
+
+Not checked
+-----------
+
+* ``shift`` mode. The views are written in ``func`` mode only.
+* An input's slack is compared with the worst of the paths that sign-off lists under it
+  as a startpoint. Sign-off lists each endpoint once, so 39 input checks of the top
+  have no listed path and are not compared: most ``s_axi_`` address bits in one of the
+  two checks, ``s_axi_awvalid`` and ``s_axi_rready`` in both, three single checks of
+  ``s_axi_arvalid``, ``s_axi_wvalid`` and ``s_axi_bready``, and ``scan_en`` and
+  ``test_mode``, which are held constant in ``func``. For an input, only a model slack
+  above sign-off's fails, because a path that sign-off lists under another startpoint
+  can lower the model's.
+* The GDS and LEF were taken as the flow wrote them. No DRC or LVS of the hand-off
+  copies was run, and no reader of the chip's tools was tried on any view.
+* The trial view on sign-off's SPEF was written at the slow corner only.
