@@ -24,6 +24,14 @@ if {$mode eq "shift"} {
 set_clock_uncertainty -setup 0.25 [get_clocks {core_clk axi_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk axi_clk}]
 
+# Alignment of the two clock ports
+# The chip keeps the aligned edges of core_clk and axi_clk within 0.2 ns of
+# each other, so paths between the clocks carry 0.2 ns more uncertainty.
+foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup 0.45
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold 0.25
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

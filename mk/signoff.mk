@@ -77,6 +77,7 @@ signoff:
 	$(call signoff_step,ir_total,$(MAKE) --no-print-directory measure-ir)
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory measure-flat-timing)
 	$(call signoff_step,level_skew,$(MAKE) --no-print-directory measure-level-skew)
+	$(call signoff_step,bridge_skew,$(MAKE) --no-print-directory measure-bridge-skew)
 	$(call signoff_step,scan_shift,$(MAKE) --no-print-directory scan-shift-sector scan-shift-top)
 	@echo "signoff: summary"
 	@cat $(SIGNOFF_SUMMARY)
@@ -113,7 +114,7 @@ measures-selftest:
 	$(call measures_expect_failure,synthesis gives 17 macros,$(UTILIZATION) $(SECTOR_SYNTH_STAT) $(SELFTEST_OUT)/top_stat_one_readout.txt $(SECTOR_FINAL_ODB) $(TOP_FINAL_ODB))
 	$(call measures_expect_failure,none.odb is missing,$(UTILIZATION) $(SECTOR_SYNTH_STAT) $(TOP_SYNTH_STAT) $(SELFTEST_OUT)/none.odb $(TOP_FINAL_ODB))
 	$(call measures_expect_failure,u_sector2/u_sector3: 39.84 um is over 30 um,TOP_ODB=$(SELFTEST_OUT)/channel_wide.odb $(CHANNEL_WIDTH))
-	$(call measures_expect_failure,u_sector0/u_sector1 holds cells other than clock buffers,TOP_ODB=$(SELFTEST_OUT)/channel_cell.odb $(CHANNEL_WIDTH))
+	$(call measures_expect_failure,u_sector0/u_sector1 holds cells that a plain channel may not hold,TOP_ODB=$(SELFTEST_OUT)/channel_cell.odb $(CHANNEL_WIDTH))
 	$(call measures_expect_failure,VDD total 3.100 % is over,$(IR_TOTAL) $(SELFTEST_MEASURES)/ir_total_over/spf_sector.json $(SELFTEST_MEASURES)/ir_total_over/spf_top.json)
 	$(call measures_expect_failure,VSS 1.600 % is over its share,$(IR_TOTAL) $(SELFTEST_MEASURES)/ir_level_over/spf_sector.json $(SELFTEST_MEASURES)/ir_level_over/spf_top.json)
 	$(call measures_expect_failure,has no drop for VSS,$(IR_TOTAL) $(SELFTEST_MEASURES)/ir_no_rail/spf_sector.json $(SELFTEST_MEASURES)/ir_no_rail/spf_top.json)

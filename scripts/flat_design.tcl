@@ -45,7 +45,10 @@ puts "flat_design: linked $top_netlist with $sector_netlist, [llength [get_cells
 
 # Read the parasitics of every level
 # Sign-off writes a SPEF whose divider is | where the flat names hold a
-# slash, so the reader takes the divider from each file.
+# slash, so the top's is read with the divider from its file. The
+# partition's names keep its hierarchy as a literal slash, which matches
+# the linked partition only when read with the / divider: read with |, the
+# nets of 183,972 partition drivers got no parasitics.
 proc read_level_spef {file args} {
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
   sta::set_path_divider $divider
@@ -56,7 +59,7 @@ proc read_parasitics {} {
   global top_spef sector_spef sectors
   read_level_spef $top_spef
   foreach sector $sectors {
-    read_level_spef $sector_spef -path $sector
+    read_spef -path $sector $sector_spef
   }
 }
 read_parasitics
