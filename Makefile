@@ -156,13 +156,13 @@ $(eval $(call content_key,floorplan,$(TOP_KEYS)/synth.key $(SECTOR_VIEWS) flow/s
   flow/scripts/routing_layers.tcl flow/scripts/scan_replace.tcl flow/scripts/top_floorplan.tcl \
   flow/scripts/top_macro_place.tcl flow/scripts/top_tapcell.tcl flow/scripts/top_pdn.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,global_place,$(TOP_KEYS)/floorplan.key flow/scripts/top_pin_place.tcl \
-  flow/scripts/top_regions.tcl flow/scripts/top_place.tcl flow/scripts/top_scan_stitch.tcl,$(TOP_KEYS)))
+  flow/scripts/top_regions.tcl flow/scripts/top_place.tcl flow/scripts/top_scan_stitch.tcl flow/scripts/top_channels.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,place,$(TOP_KEYS)/global_place.key flow/scripts/top_ties.tcl flow/scripts/top_repair.tcl \
   flow/scripts/placement_report.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,cts,$(TOP_KEYS)/place.key flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl \
   flow/scripts/top_clock_report.tcl $(wildcard $(TOP_VIEWS)/spf_sector_*_latency.txt),$(TOP_KEYS)))
 $(eval $(call content_key,global_route,$(TOP_KEYS)/cts.key flow/scripts/top_global_route.tcl flow/scripts/top_global_route_stage.tcl \
-  flow/scripts/top_route_report.tcl,$(TOP_KEYS)))
+  flow/scripts/top_global_route_repair.tcl flow/scripts/top_route_layers.tcl flow/scripts/top_route_report.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,route,$(TOP_KEYS)/global_route.key flow/scripts/top_detail_route.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,final,$(TOP_KEYS)/route.key,$(TOP_KEYS)))
 
@@ -199,10 +199,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_KEYS)/cts.key
 	$(TOP_FLOW) do-4_1_cts do-4_cts
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
-# Antenna cells at the partitions' pins and global routing
+# Antenna cells at the partitions' pins, global routing and the repair on it
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_KEYS)/global_route.key
 	@echo "top: global routing"
-	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/top_global_route_stage.tcl) RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/top_global_route_stage.tcl) RUN_LOG_NAME_STEM=5_1_grt_route \
+	  TOP_GRT_PASS=route
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/top_global_route_repair.tcl) RUN_LOG_NAME_STEM=5_1_grt_repair
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/top_global_route_stage.tcl) RUN_LOG_NAME_STEM=5_1_grt \
+	  TOP_GRT_PASS=reroute
 top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 
 # Fill and detailed routing
@@ -225,7 +229,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # router sent the rebuffered nets round the congestion, and sign-off read
 # setup -21.47 ns against -11.57 ns before it.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco
-$(eval $(call content_key,eco,$(TOP_KEYS)/final.key flow/scripts/top_eco.tcl,$(TOP_KEYS)))
+$(eval $(call content_key,eco,$(TOP_KEYS)/final.key flow/scripts/top_eco.tcl flow/scripts/top_route_layers.tcl,$(TOP_KEYS)))
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_KEYS)/eco.key
 	@echo "top: timing ECO"
 	@mkdir -p $(TOP_ECO_RESULTS)

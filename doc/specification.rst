@@ -521,9 +521,15 @@ Middle band and partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Four partitions of 1,570 um and three channels of 29.76 um take 6,369 um of the 6,379 um
-core width. The channels hold no logic. Only the central channel, between
-``u_sector1`` and ``u_sector2``, carries the clock branch to the south strip, with its
-buffers.
+core width. The channels hold no logic. The outer channels have no rows, so no cell
+stands in them, and no row of the strips reaches into any channel. The central channel,
+between ``u_sector1`` and ``u_sector2``, is the only way between the two strips. It
+keeps its rows for the clock branch to the south strip and for the repeaters of the
+nets between the strips (30 net segments after the tree of run ``top-a2``, among them
+the reset tree of the south strip), which a 1.4 mm crossing would otherwise load beyond
+the 300 fF limit. Its cells may therefore be buffers, inverters, the antenna diodes at
+their inputs, and fill. A soft blockage keeps the placer's logic out of it, and the
+channel check in ``make signoff`` fails on any other cell in any channel.
 
 A partition is 1,570 um wide and 1,400 um tall, which is what the bands leave with 20
 um kept free along each strip.

@@ -59,9 +59,12 @@ foreach west [lrange $sectors 0 end-1] east [lrange $sectors 1 end] {
 }
 
 # Sort the cells in the channels
-# The central channel may hold the clock branch to the south strip: a buffer
-# or inverter whose every signal pin is on a clock net. Filler cells go with
-# its rows. Nothing else may stand in any channel.
+# A plain channel holds no logic. Fill, spacer and tap cells, which carry no
+# signal, may stand in any channel. The central channel is the only way
+# between the strips, so it may also hold the clock branch to the south
+# strip and the repeaters of the nets between the strips (buffers and
+# inverters) and the antenna diodes at their inputs. Nothing else may stand
+# in any channel.
 set central 1
 set allowed {}
 set offenders {}
@@ -73,20 +76,10 @@ foreach inst [$block getInsts] {
   foreach channel $channels {
     lassign $channel x0 y0 x1 y1 name
     if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      set clock_only 1
-      set signal_pins 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        incr signal_pins
-        if {[$net getSigType] ne "CLOCK"} {
-          set clock_only 0
-        }
-      }
       set physical [expr {[$master isFiller] || [$master getType] in {CORE_SPACER CORE_WELLTAP}}]
-      set clock_cell [expr {$signal_pins > 0 && $clock_only && [regexp {^sg13g2_(buf|inv)_} [$master getName]]}]
-      if {$index == $central && ($physical || $clock_cell)} {
+      set repeater [regexp {^sg13g2_(buf|inv)_} [$master getName]]
+      set diode [expr {[$master getType] eq "CORE_ANTENNACELL" || [string match sg13g2_antenna* [$master getName]]}]
+      if {$physical || ($index == $central && ($repeater || $diode))} {
         dict lappend allowed $name [$master getName]
       } else {
         dict lappend offenders $name "[$inst getName] ([$master getName])"
@@ -106,7 +99,7 @@ foreach channel $channels {
   set found [expr {[dict exists $offenders $name] ? [dict get $offenders $name] : {}}]
   puts "channel_width: $name holds [llength $found] cells out of place, allowed cells: [expr {[dict size $kinds] ? $kinds : {none}}]"
   if {[llength $found]} {
-    fail "$name holds cells other than clock buffers of the central channel ([llength $found]): [join [lrange $found 0 9] {, }][expr {[llength $found] > 10 ? { ...} : {}}]"
+    fail "$name holds cells that a plain channel may not hold ([llength $found]): [join [lrange $found 0 9] {, }][expr {[llength $found] > 10 ? { ...} : {}}]"
   }
 }
 

@@ -183,14 +183,30 @@ dict for {tap members} $taps {
   }
 }
 
-# Give axi_clk a root buffer at its port
+# Give axi_clk the trunk's first stages
+# Its tap hangs from a root buffer at its port and a second buffer beside
+# the trunk's west point, as the west tap of core_clk does, so that the two
+# sides of the register bridge see the same cells and about the same wire
+# at every corner. Balanced by delay cells alone at the slow corner, axi_clk
+# arrived 0.148 ns early at the fast one (run top-t1).
 set axi_root [[$block findBTerm axi_clk] getNet]
 set axi_sinks [lsearch -all -inline -not [lmap iterm [$axi_root getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
 foreach iterm $axi_sinks {
   $iterm disconnect
 }
 set axi_box [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
-set net [clock_buffer $tap_master clock_tap_axi [expr {[$core xMin] + 2 * $dbu}] [$axi_box yMin] $axi_root]
+set net [clock_buffer $trunk_master clock_trunk_axi_root [expr {[$core xMin] + 2 * $dbu}] [$axi_box yMin] $axi_root]
+set net [clock_buffer $trunk_master clock_trunk_axi_west [dict get $points west] \
+  [expr {$trunk_y - 2 * [$trunk_master getHeight]}] $net]
+set xs {}
+set ys {}
+foreach iterm $axi_sinks {
+  set box [$iterm getBBox]
+  lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set net [clock_buffer $tap_master clock_tap_axi [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+  [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}] $net]
 foreach iterm $axi_sinks {
   $iterm connect $net
 }

@@ -8,6 +8,53 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+source [file join [file dirname [info script]] top_channels.tcl]
+
+# Split the loads of tree buffers over the kit's fanout limit
+# The tree builder gave the root of the axi_clk tree 16 buffers to drive
+# (run top-t1), against the Liberty limit of 8. Each group of at most 8
+# loads, taken west to east, gets a copy of the buffer in front of it, so
+# every load keeps the same number of stages.
+set fanout_limit 8
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "" || $output eq "NULL"} continue
+  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= $fanout_limit} continue
+  set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
+  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set xs [lmap iterm $members {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $members {lindex [$iterm getAvgXY] 2}]
+    set name "[$inst getName]_split$group"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $copy setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $output
+    [$copy findITerm X] connect $net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "top_cts: [$inst getName] drove [llength $loads] loads, now $groups copies of it"
+}
+top_clear_channels
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
 # Find the partition's clock latency at each corner
 # A view written from a database before its clock tree times the partition
 # with ideal clocks, so its arcs hold no latency. A routed partition's
@@ -270,6 +317,7 @@ set axi_goal [expr {$core_mean - $axi_offset}]
 pad_taps [dict create $axi_tap $axi_goal]
 
 # Legalize the delay cells
+top_clear_channels
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -284,6 +332,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {abs($error) < 0.03} break
   set axi_goal [expr {$axi_goal - $error}]
   pad_taps [dict create $axi_tap $axi_goal]
+  top_clear_channels
   detailed_placement
   global_connect
   estimate_parasitics -placement
@@ -322,6 +371,7 @@ repair_timing_helper -setup
 unset_case_analysis $test_ports
 
 # Legalize the repair buffers
+top_clear_channels
 detailed_placement
 check_placement -verbose
 global_connect

@@ -49,12 +49,7 @@ foreach net [$block getNets] {
 # The layer adjustments are the global-routing stage's. The routes keep the
 # overflow that the stage handed on, so the incremental routes allow it too.
 remove_fillers
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.1
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
-set_global_routing_layer_adjustment TopMetal1 1.0
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source [file join [file dirname [info script]] top_route_layers.tcl]
 # The router takes its routes from the database's guides, so the clock
 # trunk keeps the straight guides of its own first route (see the
 # global-routing stage) and the repair times it on them.
@@ -83,6 +78,8 @@ unset_case_analysis $test_ports
 repair_timing -hold -hold_margin 0.05 -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source [file join [file dirname [info script]] top_channels.tcl]
+top_clear_channels
 detailed_placement
 check_placement -verbose
 set_case_analysis 0 $test_ports

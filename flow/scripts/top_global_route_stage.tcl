@@ -1,17 +1,25 @@
 # spf_top global-routing stage
 #
-# The flow's own stage routes the modified nets again after its power
-# recovery without -allow_congestion, so it stops on any overflow that the
-# first global route hands on (GRT-0116, run top-r5). This stage keeps the
-# flow's steps up to the guides and leaves out the repair and power recovery
-# after global routing. Antennas are repaired after the detailed router.
+# The flow's stage is kept up to the guides, with the clock trunk routed
+# first. TOP_GRT_PASS route takes the tree's database through the
+# preparation hook. The repair on the routes follows in a session of its own
+# (top_global_route_repair.tcl), and TOP_GRT_PASS reroute then routes its
+# database again from the start. Power recovery is left out, and antennas
+# are repaired after the detailed router.
 
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
-load_design 4_cts.odb 4_cts.sdc
-
-source_step_tcl PRE GLOBAL_ROUTE
+set pass [expr {[info exists ::env(TOP_GRT_PASS)] ? $::env(TOP_GRT_PASS) : "route"}]
+if {$pass eq "route"} {
+  load_design 4_cts.odb 4_cts.sdc
+  source_step_tcl PRE GLOBAL_ROUTE
+} elseif {$pass eq "reroute"} {
+  load_design 5_1_grt_repaired.odb 5_1_grt_repaired.sdc
+  source [file join [file dirname [info script]] top_route_layers.tcl]
+} else {
+  error "top_global_route_stage: TOP_GRT_PASS must be route or reroute, not $pass"
+}
 log_cmd pin_access
 
 # Route the clock trunk ahead of the other nets
@@ -80,14 +88,15 @@ foreach entry $trunk_guides {
 }
 puts "top_global_route_stage: $restored trunk guides restored after the second route"
 
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_propagated_clock [all_clocks]
-log_cmd estimate_parasitics -global_routing
-
-source [file join $::env(SCRIPTS_DIR) "write_ref_sdc.tcl"]
-write_guides $::env(RESULTS_DIR)/route.guide
-source_step_tcl POST GLOBAL_ROUTE
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+if {$pass eq "route"} {
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_route.sdc
+} else {
+  set_propagated_clock [all_clocks]
+  log_cmd estimate_parasitics -global_routing
+  source [file join $::env(SCRIPTS_DIR) "write_ref_sdc.tcl"]
+  write_guides $::env(RESULTS_DIR)/route.guide
+  source_step_tcl POST GLOBAL_ROUTE
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+}

@@ -167,37 +167,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 puts "top_place: moved $singles single cells across the partition row"
 
-# Move cells off the partitions and readout macros
+# Move cells off the partitions, the readout macros and the channels
 # Global placement leaves some cells up to 250 um inside a block's outline,
-# next to its pins. Each is moved straight out over the nearer horizontal
-# edge, so that repair sees the wire it will really drive and legalization
-# moves it little.
-set halo [expr {round($::env(TOP_MACRO_HALO) * [$block getDbUnitsPerMicron])}]
-set blocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend blocks [$inst getBBox]
-  }
-}
-set lifted 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach outline $blocks {
-    if {$x <= [$outline xMin] || $x >= [$outline xMax] || $y <= [$outline yMin] || $y >= [$outline yMax]} continue
-    if {$y - [$outline yMin] > [$outline yMax] - $y || [$outline yMin] <= [$core yMin]} {
-      set new_y [expr {[$outline yMax] + $halo}]
-    } else {
-      set new_y [expr {[$outline yMin] - $halo - [$box getDY]}]
-    }
-    $inst setLocation [$box xMin] $new_y
-    incr lifted
-    break
-  }
-}
-puts "top_place: moved $lifted cells off the partitions and readout macros"
+# next to its pins, and some in the channels, whose blockage is lifted while
+# the regions stand. Moved out now, they show repair the wire that they will
+# really drive, and legalization moves them little.
+source [file join [file dirname [info script]] top_channels.tcl]
+top_clear_channels
 
 # Connect the supplies of cells added by port buffering
 global_connect

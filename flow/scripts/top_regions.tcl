@@ -228,11 +228,12 @@ proc top_width {region height minimum} {
 # straddle the channels between partitions 0 and 1 and between 2 and 3, and
 # each partition's group takes the rest of the strip over that partition.
 # The bridge goes beside the AXI slave (TOP_BRIDGE_SIDE west, the default)
-# or just west of the distributor (centre). At the west end its 50 request
-# wires to every port, 4 x 34 return wires and 112 shadow wires to the
-# distributor run the length of the strip, about 640 nets across x = 2,400
-# um. At the centre only the 80 access wires of the AXI side do, and about
-# 490 nets cross there.
+# or just west of the distributor (centre). At the centre the AXI side's 80
+# access wires and the bridge's own logic crowded the strip's centre, where
+# about 490 nets crossed at x = 2,400 um (run top-t1), and the access paths
+# from the west end missed setup by 11.6 ns on detoured wires. At the west
+# end only the configuration bus goes east, with the range writes for the
+# sector decode, and the partitions' answers come back on one chained bus.
 set north_height [expr {$north_y1 - $north_y0}]
 set south_height [expr {$south_y1 - $south_y0}]
 set step [expr {round(0.48 * $dbu)}]

@@ -25,5 +25,9 @@ puts [format "top_repair: functional setup WNS %.3f ns, TNS %.3f ns after repair
   [sta::worst_slack -max] [sta::total_negative_slack -max]]
 unset_case_analysis $test_ports
 
+# Move the repair buffers out of the channels
+source [file join [file dirname [info script]] top_channels.tcl]
+top_clear_channels
+
 # Connect the supplies of the repair buffers
 global_connect

@@ -82,12 +82,12 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_SCRIPTS)/top_pin_place.tcl
 # Placement
 # The top's scan chains are stitched by location once top_place.tcl has
 # settled each cell in its strip.
-# Placement regions hold each partition's own stages over or under it, and
-# the bridge, the distributor, the merger and the readout logic near the
-# centre, for global placement only. Tie cells are then regrouped beside the
-# pins they drive.
+# Placement regions hold each partition's own stages over or under it, the
+# AXI slave and the register bridge at the west end, and the distributor,
+# the merger and the readout logic near the centre, for global placement
+# only. Tie cells are then regrouped beside the pins they drive.
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_regions.tcl
-export TOP_BRIDGE_SIDE = centre
+export TOP_BRIDGE_SIDE = west
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_place.tcl
 export PRE_RESIZE_TCL = $(PROJECT_SCRIPTS)/top_ties.tcl
 # Timing-driven placement crashed with RSZ-2008 at an overflow of 0.63
@@ -104,9 +104,9 @@ export PLACE_DENSITY = 0.60
 # (run top-x1), so legalization pads nothing. TOP_SPREAD = 1 spreads the
 # cells once the regions are released (see top_ties.tcl): it took the
 # overflow to none (run top-t2), against 2 without it (run top-t1), but
-# moved cells 360 um on average. Run top-e1, the top's result, was built on
-# top-t1, whose detailed route ended first; the two were not compared after
-# routing.
+# moved cells 360 um on average. With the bridge at the west end both end
+# global routing with no overflow (runs top-a1 and top-a2). The repair on
+# top-a2's routes stopped in the router (GRT-0183), so the spread stays off.
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TOP_SPREAD = 0
 export TNS_END_PERCENT = 100
@@ -156,20 +156,16 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_route_report.tcl
 # The strips reach no overflow in the stock 30 rounds, and did in 60 (run
-# top-r2).
-# On the routed partition's views, whose bands keep the router's landings,
-# 48 overflows stayed after 60 rounds over the bridge and partition 1's
-# north band (run top-r5), so the stage hands any that are left to the
-# detailed router (-allow_congestion). With the cells spread and the clock
-# trunk routed first, none were left (run top-t2).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
-# With that overflow the incremental routes of the repair after global
-# routing ran single-threaded for over 20 minutes without ending (run top-r5),
-# and the flow's stage stops on it after power recovery, so the project's
-# stage (flow/scripts/top_global_route_stage.tcl) skips both. After the
-# tree, hold was met and setup missed by 0.672 ns, worst on the reset's
-# recovery check at the readout.
-export SKIP_INCREMENTAL_REPAIR = 1
+# top-r2). Any overflow left stops the stage. With the register bridge at
+# the west end, the sector decode's ranges written over the configuration
+# bus and the answers chained from port to port, global routing ended with
+# no overflow without -allow_congestion (runs top-a1 and top-a2).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# The repair on the global routes runs in a session of its own
+# (flow/scripts/top_global_route_repair.tcl), with the test ports held as in
+# the tree's repair, and the routing stage then routes the repaired
+# database again.
+export SKIP_INCREMENTAL_REPAIR = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed routing and fill
