@@ -57,8 +57,11 @@ Findings
      - high
      - One shared lane bus with a sector mask on each lane, taken by a register stage
        at each partition's pins, and a north strip of about 100 um sized from its
-       tracks.
-     - top-level global route, no overflow
+       tracks. The register bridge sits at the west end, with the sector decode's
+       ranges written over the ``cfg_`` bus and the answers chained, so only the
+       ``cfg_`` bus crosses the strip from the bridge.
+     - top-level global route, no overflow without ``-allow_congestion`` (run
+       ``top-a1``, record ``top-closure``)
    * - R6
      - Both outer lanes sending to one bank for five cycles fill its four-entry write
        FIFO. The fifth stub is dropped after its slot was reserved, and the lookup reads
@@ -107,7 +110,8 @@ Findings
      - The macros sit against the south edge with their pins facing north, the
        ``pair_`` pins and output registers in a central gap between them, the merger
        north of them, in a strip of about 280 um.
-     - top-level global route, no overflow
+     - top-level global route, no overflow without ``-allow_congestion`` (run
+       ``top-a1``, record ``top-closure``)
    * - R12
      - Windows of one pair each fill the window count FIFO long before the 1024-entry
        buffer, and no stall was planned for it.
