@@ -3,10 +3,15 @@
 include = "signoff/spf_sector.limits.toml"
 design = "designs/spf_sector.json"
 
+# Build folders, which a run on another build can name with -D
+[vars]
+synth_results = "build/spf_sector/results/ihp-sg13g2/spf_sector/base"
+layout_results = "build/spf_sector/results/ihp-sg13g2/spf_sector/eco"
+
 [files]
-synth = "build/spf_sector/results/ihp-sg13g2/spf_sector/base/1_2_yosys.v"
-odb = "build/spf_sector/results/ihp-sg13g2/spf_sector/eco/6_final.odb"
-gds = "build/spf_sector/results/ihp-sg13g2/spf_sector/eco/6_final.gds"
+synth = "$synth_results/1_2_yosys.v"
+odb = "$layout_results/6_final.odb"
+gds = "$layout_results/6_final.gds"
 
 # Port budgets
 # Every partition port is registered inside, and the top leaves 4.5 ns
