@@ -222,20 +222,22 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_KEYS)/final.key
 top-final: $(TOP_RESULTS)/6_final.gds
 
 # Timing ECO on the routed database
-# The global-routing stage skips the flow's repair, so this stage repairs
-# slew, capacitance, setup and hold on the routed wires and routes the
-# touched nets again, in the flow's variant eco, as for the partition. It is
-# not part of the top's result: in its first run (top-e1) the incremental
-# router sent the rebuffered nets round the congestion, and sign-off read
-# setup -21.47 ns against -11.57 ns before it.
+# The stage repairs on the routed database and routes the touched nets
+# again, in the flow's variant eco. It is not part of the top's result
+# (TOP_LAYOUT): every round so far left the top worse, because the
+# incremental router sent the touched nets through the busy north strip.
+# The full repair took setup from -11.57 to -21.47 ns on top-t1 (run
+# top-e1) and from -1.452 to -3.351 ns on top-a1 (run top-a1f), and the hold
+# repair alone (TOP_ECO_REPAIR = hold) to -3.246 ns (run top-a1h).
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco
+TOP_LAYOUT := $(TOP_RESULTS)
 $(eval $(call content_key,eco,$(TOP_KEYS)/final.key flow/scripts/top_eco.tcl flow/scripts/top_route_layers.tcl,$(TOP_KEYS)))
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_KEYS)/eco.key
 	@echo "top: timing ECO"
 	@mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(TOP_RESULTS)/6_final.odb
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 

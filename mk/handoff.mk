@@ -54,7 +54,7 @@ handoff:
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	$(call handoff_level,spf_sector,$(SECTOR_ECO_RESULTS),$(SECTOR_OUT))
-	$(call handoff_level,spf_top,$(TOP_RESULTS),$(TOP_OUT),$(addprefix $(SECTOR_ECO_RESULTS)/spf_sector,.lef _slow.lib _typ.lib _fast.lib))
+	$(call handoff_level,spf_top,$(TOP_LAYOUT),$(TOP_OUT),$(addprefix $(SECTOR_ECO_RESULTS)/spf_sector,.lef _slow.lib _typ.lib _fast.lib))
 	cp doc/rebank.rst $(HANDOFF)/rebank.rst
 	@if [ -f $(HANDOFF)/faults.txt ]; then cat $(HANDOFF)/faults.txt; exit 1; fi
 	@echo "handoff: every view of both levels is in $(HANDOFF)"

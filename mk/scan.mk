@@ -3,7 +3,7 @@
 .PHONY: scan-shift-sector scan-shift-top scan-shift-selftest
 
 SCAN_SECTOR_NETLIST ?= $(SECTOR_ECO_RESULTS)/6_final.odb
-SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.odb
+SCAN_TOP_NETLIST ?= $(TOP_LAYOUT)/6_final.odb
 SCAN_SHIFT := scripts/scan_shift.sh
 
 scan-shift-sector:

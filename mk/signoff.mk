@@ -8,7 +8,7 @@ SECTOR_OUT := $(SIGNOFF_OUT)/spf_sector
 TOP_OUT := $(SIGNOFF_OUT)/spf_top
 MEASURES := build/measures
 SECTOR_FINAL_ODB ?= $(SECTOR_ECO_RESULTS)/6_final.odb
-TOP_FINAL_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_ODB ?= $(TOP_LAYOUT)/6_final.odb
 
 # Own measures
 UTILIZATION = openroad -python -exit -threads $(NUM_CORES) scripts/utilization.py
@@ -78,6 +78,7 @@ signoff:
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory measure-flat-timing)
 	$(call signoff_step,level_skew,$(MAKE) --no-print-directory measure-level-skew)
 	$(call signoff_step,bridge_skew,$(MAKE) --no-print-directory measure-bridge-skew)
+	$(call signoff_step,liberty_check,$(MAKE) --no-print-directory handoff liberty-check)
 	$(call signoff_step,scan_shift,$(MAKE) --no-print-directory scan-shift-sector scan-shift-top)
 	@echo "signoff: summary"
 	@cat $(SIGNOFF_SUMMARY)

@@ -9,9 +9,9 @@ $(eval $(call content_key,abstract,$(TOP_KEYS)/final.key flow/scripts/top_abstra
   $(SECTOR_VIEWS) $(TOP_VIEWS)/spf_sector_typ.lib,$(TOP_KEYS)))
 $(TOP_KEYS)/abstract.key: $(TOP_VIEWS)/spf_sector.lef
 
-TOP_ABSTRACT = FLOW_HOME=$(FLOW_HOME) ODB=$(TOP_RESULTS)/6_final.odb RESULTS=$(TOP_RESULTS) SECTOR_VIEWS=$(TOP_VIEWS) \
+TOP_ABSTRACT = FLOW_HOME=$(FLOW_HOME) ODB=$(TOP_LAYOUT)/6_final.odb RESULTS=$(TOP_LAYOUT) SECTOR_VIEWS=$(TOP_VIEWS) \
   SDC_FILE=constraints/spf_top.sdc openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/top_abstract.tcl
-$(TOP_RESULTS)/spf_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_KEYS)/abstract.key
+$(TOP_LAYOUT)/spf_top.lef: $(TOP_LAYOUT)/6_final.gds $(TOP_KEYS)/abstract.key
 	@echo "top: abstracts"
 	@mkdir -p $(TOP_WORK)/logs
 	for view in slow typ fast lef; do \
@@ -19,4 +19,4 @@ $(TOP_RESULTS)/spf_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_KEYS)/abstract.key
 	    { tail -20 $(TOP_WORK)/logs/abstract_$$view.log; exit 1; }; \
 	  grep '^top_abstract: wrote' $(TOP_WORK)/logs/abstract_$$view.log; \
 	done
-top-abstract: $(TOP_RESULTS)/spf_top.lef
+top-abstract: $(TOP_LAYOUT)/spf_top.lef

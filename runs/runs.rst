@@ -328,3 +328,73 @@ design area (standard cells and macros inside the level's core).
      - 0 (router)
      - not recorded
      - ``top-final``
+   * - ``sector-c1``, ``sector-c4``, ``sector-c5``
+     - ``spf_sector``
+     - placement regions for the crossbar at the channel mouths; stopped at placement or global route
+     - -5.90, -11.72 (placement)
+     - not recorded
+     - not recorded
+     - 36,822 and 20,615 (c1, c5)
+     - not routed
+     - not recorded
+     - ``sector-closure``
+   * - ``sector-c2``
+     - ``spf_sector``
+     - bank output registers beside their pins; global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 522
+     - not routed
+     - not recorded
+     - ``sector-closure``
+   * - ``sector-c3e``
+     - ``spf_sector``
+     - buffers at the bank pins, repair after global routing, ECO; not adopted
+     - -0.709 (sign-off)
+     - -32.0
+     - met (sign-off)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - not recorded
+     - ``sector-closure``
+   * - ``top-a1``
+     - ``spf_top``
+     - register bridge at the west end; repair on the global routes; GDS, sign-off
+     - -1.452 (sign-off)
+     - -25.0
+     - -0.160 (sign-off, fast); removal -0.431 (shift)
+     - 0, without ``-allow_congestion``
+     - 0 (router)
+     - 547,165 (sign-off cell area)
+     - ``top-closure``
+   * - ``top-a2``
+     - ``spf_top``
+     - as ``top-a1`` with the cells spread; repair stopped in the router (GRT-0183)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0, without ``-allow_congestion``
+     - not routed
+     - not recorded
+     - ``top-closure``
+   * - ``top-a1f``
+     - ``spf_top``
+     - full-repair ECO on ``top-a1``; not adopted
+     - -3.351 (sign-off)
+     - -119.0
+     - -0.157 (sign-off, fast); removal met
+     - not rerun
+     - 0 (router)
+     - not recorded
+     - ``top-closure``
+   * - ``top-a1h``
+     - ``spf_top``
+     - hold-only ECO on ``top-a1``; not adopted
+     - -3.246 (sign-off)
+     - -113.0
+     - -0.011 (sign-off, fast); removal met
+     - not rerun
+     - 0 (router)
+     - not recorded
+     - ``top-closure``

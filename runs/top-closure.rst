@@ -183,8 +183,136 @@ any channel, and buffers, inverters and antenna diodes in the central one), and 
 channel check follows it. On the routed ``top-t1`` it fails on the outer channel's
 buffer and diodes.
 
+Routed top and sign-off
+-----------------------
+
+Run ``top-a1`` was routed to GDS on 6 threads: 0 violations after the first 9 rounds
+(47 at round 8), then three antenna rounds (169, 31 and 0 violations; 289 and 64
+diodes), about 70 minutes in all. Sign-off, all checks but DRC, bench, coverage and
+mutants (``--out build/so_a1``, 8 threads), read:
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed
+     fail slew/func/slow_1p08V_125C: 7 pins over; worst u_readout.g_bank[1].u_ram.u_macro/A_ADDR[1] 0.7576 ns (at most 0.5952)
+     fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_readout.g_bank[0].u_ram.u_macro/A_DOUT[57] 78.6 fF (at most 64),
+          u_distributor.branch_data[54]$_DFF_P_/Q 312.3 fF (at most 300)
+   OPEN  slack        34 of 42 items passed
+     fail setup/func/slow_1p08V_125C: -1.452 ns, u_distributor.input_data[84]$_DFF_P_/Q to u_distributor.decode_unassigned[2]$_DFF_PN0_/D;
+          113 of 9661 endpoints miss, by 24.97 ns in all
+     fail hold/func/fast_1p32V_m40C: -0.16012 ns, scan_in[19] to u_axi_reset.stage1$_DFF_PN0_/SCD; 2 of 9659 endpoints miss
+     fail removal/shift/slow_1p08V_125C: -0.43132 ns, axi_rst_n to u_axi_reset.stage2$_DFF_PN0_/RESET_B; 4 of 1080 endpoints miss
+     fail hold/shift/fast_1p32V_m40C: -0.16359 ns, axi_rst_n to u_axi.access_request$_SDFFE_PP0P_/D; 5 of 9659 endpoints miss
+
+(condensed). Every other check that ran passes, among them LVS, antennas, routing,
+clocks, crossings, equivalence, IR (0.062%) and the bench on the routed netlist
+(``gatesim``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - ``top-t1``
+     - ``top-a1``
+   * - Setup, func, slow
+     - -11.573 ns, 333 endpoints, 117 ns
+     - -1.452 ns, 113 endpoints, 24.97 ns
+   * - Setup, func, typical
+     - -2.959 ns
+     - +1.371 ns
+   * - Hold, func, fast
+     - -0.062 ns
+     - -0.160 ns (``scan_in[19]``)
+   * - Removal, shift
+     - -0.214 ns (``core_rst_n``)
+     - -0.431 ns (``axi_rst_n``)
+   * - Pins over slew and capacitance, slow
+     - 58 and 17
+     - 7 and 7
+   * - Fanout over 8
+     - 1
+     - 0
+   * - Cell area
+     - 541,673 um2
+     - 547,165 um2
+
+The setup misses now sit in the sector decode, from the distributor's input registers
+through the range compares, where the north strip is busiest; the bridge's access paths
+no longer appear. The reset ports' removal and hold in shift mode are not timed by the
+flow, whose constraints keep the reset ports without a hold relation as in func mode.
+
+Own measures on ``top-a1`` with the partition of ``sector-eco2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Result
+   * - ``make measure-channels``
+     - pass: the outer channels are empty, and the central one holds its 3 clock buffers
+       and fill
+   * - ``make measure-utilization``
+     - pass, 52.04% from synthesis
+   * - ``make measure-level-skew``
+     - pass: 0.386 ns (slow), 0.290 ns (fast)
+   * - ``make measure-bridge-skew``
+     - fails at the slow corner: the means agree within 0.009 ns at both corners, but 50
+       of 2,717 register pairs are 0.100 to 0.120 ns apart, between ``u_axi`` registers and
+       the bridge's ``cfg_`` bus registers at the far end of the west tap
+   * - ``make measure-flat-timing``
+     - fails: func setup -1.452 ns (slow), hold -0.079 ns (fast); shift hold -0.436 ns
+       (slow) and -0.335 ns (fast) at the reset synchronizers
+
+Flat timing now reads the partition's parasitics: ``scripts/flat_design.tcl`` read the
+partition's SPEF with its ``|`` divider, which left 183,972 partition drivers without
+parasitics. Read with ``/`` it leaves 3,500, which were not traced. The fast hold inside
+partition 3 that the earlier flat run showed (-0.212 ns) came from those missing
+parasitics (record ``sector-closure``).
+
+ECO on the routed top
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO
+     - Setup, slow
+     - Hold and removal
+     - Slew / capacitance pins
+   * - ``top-a1``
+     - none
+     - -1.452 ns, 113 endpoints
+     - -0.160 / -0.431 ns
+     - 7 / 7
+   * - ``top-a1f``
+     - full repair (slew, capacitance, setup, hold) and hold of shift mode, 552 nets
+       routed again
+     - -3.351 ns, 328 endpoints
+     - -0.157 ns / met
+     - 15 / 13
+   * - ``top-a1h``
+     - hold only (``TOP_ECO_REPAIR = hold``), 0.2 ns more margin from the test and
+       reset ports, 455 nets routed again
+     - -3.246 ns, 332 endpoints
+     - -0.011 ns / met
+     - 15 / 15
+
+Both rounds mended removal, and the hold round nearly closed hold, but each moved cells
+next to the repairs, and the incremental routes of the moved nets went through the
+busy north strip: ``u_distributor.input_data[118]`` came to drive 456 fF. The ECO is
+therefore not part of the top's result; ``make top-eco`` keeps the stage for a later
+round that holds its untouched neighbours in place.
+
 Not done
 --------
 
-Detailed routing, sign-off and the ECO of ``top-a1`` follow in this record once they have
-run.
+* Setup in the sector decode and the readout macros' pins: the next step is a repair
+  of those paths whose moved cells are held in place, so that only the new nets are
+  routed, or a placement that takes the distributor's input registers and compares
+  apart (about 480 nets still cross the strip over the distributor).
+* The partition's setup and bank pins (record ``sector-closure``).
+* The register pairs of the bridge 0.1 to 0.12 ns apart at the slow corner.
+* The Liberty views against sign-off (record ``handoff-views``).
+* One mutant survives in the seed projector's early-take rule, which the
+  specification does not state as a figure; sign-off's mutants check passes with it.

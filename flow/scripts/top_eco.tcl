@@ -70,12 +70,43 @@ report_worst_slack -min -digits 3
 
 # Repair slew and capacitance, then setup with the test ports at their
 # functional values, then hold with them free, as the tree's stage does
-repair_design -verbose
+# With TOP_ECO_REPAIR = hold only hold and removal are repaired. The full
+# repair rebuffered the distributor's nets, and their incremental routes
+# through the busy north strip took setup from -1.452 to -3.351 ns (run
+# top-a1f on top-a1), while the hold cells at the west end route short.
 set test_ports [get_ports {scan_en test_mode}]
-set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+set scope [expr {[info exists ::env(TOP_ECO_REPAIR)] ? $::env(TOP_ECO_REPAIR) : "all"}]
+if {$scope eq "all"} {
+  repair_design -verbose
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+  unset_case_analysis $test_ports
+} elseif {$scope ne "hold"} {
+  error "top_eco: TOP_ECO_REPAIR must be all or hold, not $scope"
+}
+# The hold margin is TOP_ECO_HOLD_MARGIN. Paths from the test and reset
+# ports get TOP_ECO_PORT_MARGIN more, by an earlier minimum input delay:
+# at 0.05 ns, scan_in[19] to u_axi_reset.stage1 read met here and -0.157 ns
+# at sign-off's fast corner (run top-a1f), and a margin of 0.25 ns on every
+# path added hold buffers by the hundred.
+set hold_margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 0.05}]
+set port_margin [expr {[info exists ::env(TOP_ECO_PORT_MARGIN)] ? $::env(TOP_ECO_PORT_MARGIN) : 0.0}]
+set margin_ports [get_ports {scan_en test_mode scan_in* core_rst_n axi_rst_n}]
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$port_margin}] $margin_ports
+puts "top_eco: repairing $scope, hold margin $hold_margin ns, $port_margin ns more from the test and reset ports"
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Repair hold and removal of shift mode
+# The flow's constraints leave the reset ports without a hold relation, as
+# in func mode, but shift mode times them through the synchronizers'
+# bypass, and their removal at the synchronizers missed by up to 0.43 ns
+# (sign-off of run top-a1). The chains shift with both test ports high.
+set_case_analysis 1 $test_ports
+set reset_ports [get_ports {core_rst_n axi_rst_n}]
+unset_path_exceptions -hold -from $reset_ports
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$port_margin}] -add_delay $reset_ports
+repair_timing -hold -hold_margin $hold_margin -verbose
 unset_case_analysis $test_ports
-repair_timing -hold -hold_margin 0.05 -verbose
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source [file join [file dirname [info script]] top_channels.tcl]

@@ -180,3 +180,11 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_detail_route.tcl
 # rounds of about 14 minutes each, so the router stops after round 32 and
 # leaves what is left to the report.
 export DETAILED_ROUTE_END_ITERATION = 32
+
+# Timing ECO on the routed database (make top-eco, outside the top's result)
+# TOP_ECO_REPAIR = hold repairs hold only. At a hold margin of 0.05 ns one
+# input path read met in the ECO and -0.157 ns at sign-off (run top-a1f), so
+# paths from the test and reset ports get 0.2 ns more.
+export TOP_ECO_REPAIR = hold
+export TOP_ECO_HOLD_MARGIN = 0.05
+export TOP_ECO_PORT_MARGIN = 0.2

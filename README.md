@@ -8,50 +8,63 @@ readout neighbor, sorted by bend. The top level `spf_top` holds four copies of t
 hardened partition `spf_sector` (four two-port 256x32 bin banks each) and a
 readout buffer on two single-port 512x64 macros, 18 SRAM macros in all.
 
-![Routed spf_sector](runs/spf_sector_routed.png)
+![Routed spf_top, run top-a1](runs/spf_top_routed.png)
 
-The design is **not signed off**. The RTL is frozen (record `rtl-freeze`) and the
-outline is fixed. Both levels are routed to GDS and have had a whole `signoff` run: the
-partition with an ECO on its routed database (run `sector-eco2`), the top on the routed
-partition's views (run `top-t1`). See Status for what fails.
-
-![Routed spf_top](runs/spf_top_routed.png)
+The design is **not signed off**. Both levels are routed to GDS with no router violation
+and have been through `signoff`; the open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Lookups of a window on the design workload (`lookup_cycles`) | at most 48 | 41 | bench `workload`, RTL |
-| Stubs dropped on the design workload (`dropped_stubs`) | 0 | 0 | bench `workload`, RTL |
-| Seed issue to accepted pair without conflicts (`seed_latency`) | at most 10 cycles | 8 | bench `latency`, RTL |
-| Window close to its last pair (`readout_latency`) | at most 200 cycles | 104 | bench `workload`, RTL |
-| Partition setup slack at placement, slow corner, ideal clocks | at least -0.42 ns (5% of the period) | +0.262 ns | `sector-p3` |
-| Top setup slack at placement, slow corner, ideal clocks | at least -0.42 ns | -0.138 ns | `top-p3` |
-| Partition cells (flow synthesis) | estimate 18,000, size bar 54,000 | 40,237 | `sector-p3` |
-| Top cells of its own (flow synthesis) | estimate 14,000, size bar 42,000 | 18,034 | `top-p3` |
-| Mutants caught, both draws | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20, partition 27 of 30 and 20 of 20 | `make ci` |
-| Coverage of lines and branches | 90% | passed | `make ci` |
-| No control output unknown after reset | none | none in 400 cycles | `make xcheck` |
-| Utilization (all cells with scan and all macros over the core) | 52% | 52.03% from synthesis (62.45% in the final layouts) | `make measure-utilization`, `top-t1` |
-| Outline | 3.5:1 | core 6,379 x 1,823 um, die 6,463 x 1,845 um, partition 1,570 x 1,400 um | record `outline` |
-| Plain channels between partitions | at most 30 um | 29.76 um, but repair buffers, diodes and fillers stand in them | `make measure-channels`, `top-t1` |
-| Partition after routing and ECO: setup / hold, func | 0 | -0.607 / -0.062 ns | `sector-eco2`, record `sector-final` |
-| Partition IR drop (share of 3%) | 1.5% | passes sign-off's `ir` | `sector-eco2` |
-| Partition DRC, LVS, router check | clean | clean | `sector-eco2` |
-| Partition antennas | clean | clean | `sector-eco2` |
-| Partition clock slew at register pins | 150 ps | passes sign-off's `clocks` | `sector-eco2` |
-| Partition slew and capacitance | within limits | 37 pins over slew, 30 over capacitance (slow) | `sector-eco2` |
-| Bench on the routed partition netlist (all ten runs) | pass | pass | sign-off `gatesim`, `sector-eco2` |
-| Top global route | 0 overflow | 2, with the clock trunk routed first (`top-t1`) | record `top-final` |
-| Top detailed route | 0 violations | 0 | `top-t1`, record `top-final` |
-| Top after routing: setup / hold, func | 0 | -11.573 / -0.062 ns | sign-off, `top-t1` |
-| Top slew and capacitance | within limits | 58 pins over slew, 17 over capacitance (slow) | sign-off, `top-t1` |
-| Bench on the routed top netlist | pass | pass | sign-off `gatesim`, `top-t1` |
-| Top DRC, LVS, antennas | clean | clean | sign-off, `top-t1` |
-| IR drop of both levels together | at most 3% | 0.117% (VDD), 0.131% (VSS) | `make measure-ir`, `top-t1` |
-| Flat timing across the levels, func | 0 | setup -11.573 ns (slow), hold -0.212 ns (slow) | `make measure-flat-timing`, `top-t1` |
-| Insertion delay across levels (pairs across the partition pins) | within 0.5 ns | 0.427 ns (slow), 0.322 ns (fast) | `make measure-level-skew`, `top-t1` |
-| Scan shift through all 20 chains of the top | pass | pass (735 s) | `make scan-shift-top`, `top-t1` |
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Lookups of a window on the design workload (`lookup_cycles`) | at most 48 | 41 | bench `workload`, RTL and routed top netlist | `f9ee90c` |
+| Stubs dropped on the design workload | 0 | 0 | bench `workload` | `f9ee90c` |
+| Seed issue to accepted pair without conflicts | at most 10 cycles | 8 | bench `latency` | `f9ee90c` |
+| Window close to its last pair | at most 200 cycles | 104 | bench `workload` | `f9ee90c` |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20 | sign-off `mutants` | `f9ee90c` |
+| Coverage of lines and branches | 90% | passes | sign-off `coverage` | `f9ee90c` |
+| Outline, utilization at RTL freeze | 3.5:1, 52% | die 6,462.72 x 1,844.64 um, 52.03% | record `outline` | `a7b1361` |
+| Plain channels between partitions | at most 30 um | 29.76 um, only the clock branch and fill in the central one | `make measure-channels`, `top-a1` | `a35ede6` |
+| Top global route | 0 overflow | 0, without `-allow_congestion` | `top-a1`, record `top-closure` | `a35ede6` |
+| Top detailed route, DRC, LVS, antennas | clean | 0 router violations; LVS and antennas pass; DRC see below | `top-a1` | `a35ede6` |
+| Top setup, func, slow corner | 0 | -1.452 ns, 113 endpoints (-11.573 ns in `top-t1`) | sign-off, `top-a1` | `a35ede6` |
+| Top hold and removal, both modes | 0 | hold -0.160 ns at `scan_in[19]`, removal -0.431 ns at the `axi_clk` reset synchronizer in shift | sign-off, `top-a1` | `a35ede6` |
+| Top slew and capacitance | within limits | 7 and 7 pins over, most at the readout macros' pins (58 and 17 in `top-t1`) | sign-off, `top-a1` | `a35ede6` |
+| `axi_clk` against `core_clk` at the bridge | 0.1 ns | means within 0.009 ns; 50 of 2,717 register pairs up to 0.120 ns apart (slow) | `make measure-bridge-skew`, `top-a1` | `a35ede6` |
+| Insertion delay across the levels (pairs across the partition pins) | within 0.5 ns | 0.386 ns (slow), 0.290 ns (fast) | `make measure-level-skew`, `top-a1` | `a35ede6` |
+| Flat timing across the levels, func | 0 | setup -1.452 ns (slow), hold -0.079 ns (fast) | `make measure-flat-timing`, `top-a1` | `a35ede6` |
+| IR drop, top level (share of 3%) | 1.5% | 0.062% | sign-off `ir`, `top-a1` | `a35ede6` |
+| Partition setup / hold, func | 0 | -0.607 / -0.062 ns | `sector-eco2`, record `sector-final` | `a7b1361` |
+| Partition slew and capacitance | within limits | 37 and 30 pins over (slow) | `sector-eco2` | `a7b1361` |
+| Partition DRC, LVS, antennas, IR, clocks | clean | pass | `sector-eco2` | `a7b1361` |
+
+The latency and workload figures are measured by the testbench at the ports: the
+bench counts cycles from the stub and window inputs to the pair outputs. The lookup
+phase (`lookup_cycles`) and the seed latency come from the partitions' monitor
+registers `LOOKUP_MAX` and `SEED_LAT_MAX`, read over AXI4-Lite, which are counters
+inside the design.
+
+## Status
+
+Closed: specification, interface, design review (with the review of the register
+bridge's move, rows R13 to R16), rebank record, reference model, RTL, testbench,
+mutants and coverage, constraints by mode, outline, scan shift through all chains, the
+top's global route without overflow, the top's channels, and the hand-off target with
+its pin order and Liberty check (`make handoff`, `make liberty-check`).
+
+Open, each in `signoff/pending` with its figure and cause:
+
+- Top setup on the sector decode's paths in the north strip, hold at one scan input,
+  removal at the `axi_clk` reset synchronizer in shift, and slew and capacitance at the
+  readout macros' pins (record `top-closure`). The ECO stage (`make top-eco`) mends
+  hold and removal, but its reroutes through the busy strip made setup worse in every
+  round, so the top's result is its routed database without the ECO.
+- Partition setup on the engines' request and grant loop, and slew and capacitance at
+  the bank pins (records `sector-final` and `sector-closure`; three placement trials
+  did not close it).
+- Bridge skew per register pair, flat timing, and the Liberty views against sign-off
+  (record `handoff-views`).
 
 ## Layout of the repository
 
@@ -59,11 +72,11 @@ partition's views (run `top-t1`). See Status for what fails.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/cases/` | self-checking top-level testbench and its generated cases |
-| `model/` | reference model and case generator (`python3 model/gen_cases.py`) |
+| `model/` | reference model and case generator |
 | `constraints/` | SDC of both levels, modes `func`, `shift` and the flow's |
 | `flow/` | ORFS configuration and the project's Tcl hooks of both levels |
-| `designs/`, `signoff/` | design descriptions and sign-off configuration |
-| `scripts/` | bench runner, outline derivation, floorplan check |
+| `designs/`, `signoff/` | design descriptions, sign-off configuration, pending list |
+| `scripts/` | own measures, bench runner, outline derivation, floorplan check |
 | `doc/` | specification, interface, design review, rebank record, integration notes |
 | `runs/` | table of runs, run records, layout pictures |
 
@@ -74,6 +87,10 @@ is signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3, with the IHP SG13G2 kit
 in `$PDK_ROOT`.
 
+`make signoff` rebuilds both levels from a clean checkout, runs `signoff` on each and
+the own measures (utilization, channels, IR of both levels, flat timing, level skew,
+bridge skew, scan shift). `make handoff` collects the views for chip integration.
+
 ## Test command
 
 ```
@@ -81,47 +98,7 @@ make -j 3 ci
 ```
 
 It runs `signoff` on both levels for the lock, design, testbench, coverage and mutants,
-the partition flow through global placement with its own checks (unconstrained
-endpoints, constraints that match nothing, illegal macros, open supplies), the
-floorplan and scan check, and `signoff run --early` on both levels. `.ci/run` calls it.
-
-## Status
-
-The RTL is frozen (record `rtl-freeze`): the synthesized areas of both levels with scan
-flip-flops and all 18 macros give the core of 6,379 x 1,823 um at 52%, and the outline
-is fixed. Later RTL changes need a reason from a report, a review or a failing test.
-
-Closed: specification, interface, design review table, rebank record, reference model,
-full-size RTL, testbench, mutants and coverage, constraints by mode, the outline, the
-scan shift simulation (all chains pass on both levels' final netlists), and the
-own measures and `make signoff` / `make handoff` targets with their bad inputs
-(`make measures-selftest`, `make scan-shift-selftest`). The partition is routed to GDS,
-repaired by the ECO stage (`make sector-eco`, timed on global routes), and has a whole
-`signoff` run on the ECO's database (run `sector-eco2`, record `sector-final`): DRC,
-LVS, antennas, clocks, IR, gatesim and the rest pass, and slack and electrical are
-open. Its abstracts (LEF, pin order, a Liberty view
-for each corner, each in a session of its own) come from that database. The top is routed
-to GDS on the partition's views with its clock trunk routed first (run `top-t1`, record
-`top-final`) and has a whole `signoff` run: DRC, LVS, antennas, IR, clocks, crossings,
-gatesim and the rest pass, and slack and electrical are open. Its abstracts come from
-its final database in the same way.
-
-Open, each listed in `signoff/pending`:
-
-- Partition: setup (-0.607 ns) and hold (-0.062 ns) in func mode, and slew and
-  capacitance at 37 and 30 pins, most at the bank pins.
-- Top (run `top-t1`, record `top-final`): setup -11.573 ns at the slow corner and 58
-  slew and 17 capacitance violations, on nets that the router sent round the
-  congestion by the bridge. The global-routing stage skips the flow's repair, and the
-  top's ECO stage (`make top-eco`, run `top-e1`) made them worse, since its incremental
-  router detoured the rebuffered nets again; it is not part of the result. Hold misses
-  by 0.062 ns at input ports, removal by 0.214 ns in shift, and one tree buffer of
-  `axi_clk` drives 16 loads.
-- Flat timing across both levels fails on the same setup paths and on hold (-0.212 ns).
-  The channels hold repair buffers, diodes and fillers. `axi_clk` was 0.148 ns from
-  `core_clk` at the bridge at the fast corner after the tree (limit 0.1).
-
-The SDC sets no `set_max_transition -clock_path`, so no own clock-path slew check is
-needed.
+the partition flow through global placement with its own checks, the floorplan and scan
+check, and `signoff run --early` on both levels. `.ci/run` calls it.
 
 Runs and their records are in `runs/runs.rst`.
