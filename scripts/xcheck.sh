@@ -34,6 +34,9 @@ mkdir -p "$BUILD"
 # modules are elaborated by Yosys and written back as plain Verilog. Their if and
 # case statements become multiplexers, which give X on an unknown select where the
 # RTL would take one branch, so this part of the check is the more pessimistic.
+# A write to one element of a packed array becomes a bitwise multiplexer,
+# which write_verilog leaves as a cell that Icarus does not know, so it is
+# mapped to gates.
 CONVERTED="spf_bin_writer spf_distributor spf_pair_queue spf_window_engine"
 convert_files=""
 convert_tops=""
@@ -43,7 +46,7 @@ for module in $CONVERTED; do
 done
 echo "xcheck: converting$(printf ' %s' $CONVERTED) with yosys"
 if ! TMPDIR=/tmp timeout 60 yosys -q -l "$BUILD/convert.log" -p "read_verilog -sv -lib rtl/spf_clock_gate.sv; \
-    read_slang $convert_files $convert_tops; proc; opt_clean; \
+    read_slang $convert_files $convert_tops; proc; bwmuxmap; opt_clean; \
     write_verilog -noattr $BUILD/converted.v" > /dev/null 2>&1; then
   grep -i -m 10 "error" "$BUILD/convert.log"
   fail "conversion failed, see $BUILD/convert.log"
