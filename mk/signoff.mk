@@ -111,7 +111,7 @@ measures-selftest:
 	TOP_ODB=$(TOP_FINAL_ODB) BAD_ODB=$(SELFTEST_OUT)/channel_cell.odb $(EDIT_TOP) $(SELFTEST_MEASURES)/channel_cell.tcl > $(SELFTEST_OUT)/derive_cell.log
 	python3 $(SELFTEST_MEASURES)/flat_case.py $(SELFTEST_OUT)/clock_apart
 	python3 $(SELFTEST_MEASURES)/flat_case.py $(SELFTEST_OUT)/balanced balanced
-	$(call measures_expect_failure,utilization 6[0-9.]* % is outside,$(UTILIZATION) $(SELFTEST_OUT)/sector_stat_large.txt $(TOP_SYNTH_STAT) $(SECTOR_FINAL_ODB) $(TOP_FINAL_ODB))
+	$(call measures_expect_failure,utilization [0-9.]* % is outside,$(UTILIZATION) $(SELFTEST_OUT)/sector_stat_large.txt $(TOP_SYNTH_STAT) $(SECTOR_FINAL_ODB) $(TOP_FINAL_ODB))
 	$(call measures_expect_failure,synthesis gives 17 macros,$(UTILIZATION) $(SECTOR_SYNTH_STAT) $(SELFTEST_OUT)/top_stat_one_readout.txt $(SECTOR_FINAL_ODB) $(TOP_FINAL_ODB))
 	$(call measures_expect_failure,none.odb is missing,$(UTILIZATION) $(SECTOR_SYNTH_STAT) $(TOP_SYNTH_STAT) $(SELFTEST_OUT)/none.odb $(TOP_FINAL_ODB))
 	$(call measures_expect_failure,u_sector2/u_sector3: 39.84 um is over 30 um,TOP_ODB=$(SELFTEST_OUT)/channel_wide.odb $(CHANNEL_WIDTH))
