@@ -206,7 +206,9 @@ mutants (``--out build/so_a1``, 8 threads), read:
 
 (condensed). Every other check that ran passes, among them LVS, antennas, routing,
 clocks, crossings, equivalence, IR (0.062%) and the bench on the routed netlist
-(``gatesim``).
+(``gatesim``). DRC ran on its own (``--out build/so_a1_drc``, 2 threads, 111 minutes)
+and passes, with the partitions and the readout macros as black boxes; density was not
+checked by it.
 
 .. list-table::
    :header-rows: 1

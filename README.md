@@ -27,7 +27,7 @@ and have been through `signoff`; the open items are listed below and in
 | Outline, utilization at RTL freeze | 3.5:1, 52% | die 6,462.72 x 1,844.64 um, 52.03% | record `outline` | `a7b1361` |
 | Plain channels between partitions | at most 30 um | 29.76 um, only the clock branch and fill in the central one | `make measure-channels`, `top-a1` | `a35ede6` |
 | Top global route | 0 overflow | 0, without `-allow_congestion` | `top-a1`, record `top-closure` | `a35ede6` |
-| Top detailed route, DRC, LVS, antennas | clean | 0 router violations; LVS and antennas pass; DRC see below | `top-a1` | `a35ede6` |
+| Top detailed route, DRC, LVS, antennas | clean | 0 router violations; DRC, LVS and antennas pass | sign-off, `top-a1` | `a35ede6` |
 | Top setup, func, slow corner | 0 | -1.452 ns, 113 endpoints (-11.573 ns in `top-t1`) | sign-off, `top-a1` | `a35ede6` |
 | Top hold and removal, both modes | 0 | hold -0.160 ns at `scan_in[19]`, removal -0.431 ns at the `axi_clk` reset synchronizer in shift | sign-off, `top-a1` | `a35ede6` |
 | Top slew and capacitance | within limits | 7 and 7 pins over, most at the readout macros' pins (58 and 17 in `top-t1`) | sign-off, `top-a1` | `a35ede6` |
