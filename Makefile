@@ -42,7 +42,7 @@ $(eval $(call content_key,synth,$(SECTOR_RTL) designs/spf_sector.json flow/spf_s
 $(eval $(call content_key,floorplan,$(SECTOR_KEYS)/synth.key flow/scripts/tracks.tcl flow/scripts/routing_layers.tcl \
   flow/scripts/scan_replace.tcl flow/scripts/sector_pins.tcl flow/scripts/sector_macros.tcl flow/scripts/sector_pdn.tcl))
 $(eval $(call content_key,global_place,$(SECTOR_KEYS)/floorplan.key flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl flow/scripts/sector_global_place.tcl \
-  flow/scripts/placement.tcl))
+  flow/scripts/placement.tcl flow/spf_sector/layer_rc.tcl))
 $(eval $(call content_key,place,$(SECTOR_KEYS)/global_place.key flow/scripts/placement_report.tcl))
 $(eval $(call content_key,abstract,$(SECTOR_KEYS)/final.key flow/scripts/sector_abstract.tcl flow/scripts/pin_order.tcl flow/spf_sector/bands.tcl constraints/spf_sector.sdc))
 $(eval $(call content_key,cts,$(SECTOR_KEYS)/place.key flow/scripts/sector_cts.tcl flow/scripts/sector_report.tcl))
@@ -156,13 +156,15 @@ $(eval $(call content_key,floorplan,$(TOP_KEYS)/synth.key $(SECTOR_VIEWS) flow/s
   flow/scripts/routing_layers.tcl flow/scripts/scan_replace.tcl flow/scripts/top_floorplan.tcl \
   flow/scripts/top_macro_place.tcl flow/scripts/top_tapcell.tcl flow/scripts/top_pdn.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,global_place,$(TOP_KEYS)/floorplan.key flow/scripts/top_pin_place.tcl \
-  flow/scripts/top_regions.tcl flow/scripts/top_place.tcl flow/scripts/top_scan_stitch.tcl flow/scripts/top_channels.tcl,$(TOP_KEYS)))
+  flow/scripts/top_regions.tcl flow/scripts/top_place.tcl flow/scripts/top_scan_stitch.tcl flow/scripts/top_channels.tcl \
+  flow/spf_top/layer_rc.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,place,$(TOP_KEYS)/global_place.key flow/scripts/top_ties.tcl flow/scripts/top_repair.tcl \
   flow/scripts/placement_report.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,cts,$(TOP_KEYS)/place.key flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl \
   flow/scripts/top_clock_report.tcl $(wildcard $(TOP_VIEWS)/spf_sector_*_latency.txt),$(TOP_KEYS)))
 $(eval $(call content_key,global_route,$(TOP_KEYS)/cts.key flow/scripts/top_global_route.tcl flow/scripts/top_global_route_stage.tcl \
-  flow/scripts/top_global_route_repair.tcl flow/scripts/top_route_layers.tcl flow/scripts/top_route_report.tcl,$(TOP_KEYS)))
+  flow/scripts/top_global_route_repair.tcl flow/scripts/top_test_hold.tcl flow/scripts/top_route_layers.tcl \
+  flow/scripts/top_route_report.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,route,$(TOP_KEYS)/global_route.key flow/scripts/top_detail_route.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,final,$(TOP_KEYS)/route.key,$(TOP_KEYS)))
 
@@ -231,7 +233,8 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # repair alone (TOP_ECO_REPAIR = hold) to -3.246 ns (run top-a1h).
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco
 TOP_LAYOUT := $(TOP_RESULTS)
-$(eval $(call content_key,eco,$(TOP_KEYS)/final.key flow/scripts/top_eco.tcl flow/scripts/top_route_layers.tcl,$(TOP_KEYS)))
+$(eval $(call content_key,eco,$(TOP_KEYS)/final.key flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl \
+  flow/scripts/top_route_layers.tcl,$(TOP_KEYS)))
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_KEYS)/eco.key
 	@echo "top: timing ECO"
 	@mkdir -p $(TOP_ECO_RESULTS)
@@ -250,6 +253,7 @@ TOP_LIBS_fast := $(FLOW_HOME)/platforms/$(PLATFORM)/lib/sg13g2_stdcell_fast_1p32
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
   $(TOP_VIEWS)/spf_sector_fast.lib
 TOP_TIMING = TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_SDC=constraints/spf_top.sdc SPF_MODE=func FLOW_HOME=$(FLOW_HOME) \
+  LAYER_PARASITICS_FILE=$(abspath flow/spf_top/layer_rc.tcl) \
   openroad -no_init -exit -threads $(NUM_CORES) flow/spf_top/timing_report.tcl
 top-timing: $(TOP_RESULTS)/3_place.odb
 	TOP_LIBS="$(TOP_LIBS_slow)" TOP_REPORT=$(TOP_REPORTS)/3_place_func_slow.rpt $(TOP_TIMING) \

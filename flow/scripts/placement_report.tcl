@@ -2,6 +2,11 @@
 
 set report $::env(REPORTS_DIR)/3_place_timing.rpt
 puts "placement_report: writing $report"
+
+# Take the project's wire values again
+# The flow's detailed-placement step reads the platform's values after
+# loading the design.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # Summarize setup at the slow corner and hold at the fast one

@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set ::env(SPF_MODE) flow
 set ::clock_tree_built 1
 read_sdc $::env(SECTOR_SDC_FILE)
-source $platform/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
 # Read the final report's extraction

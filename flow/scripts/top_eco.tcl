@@ -26,7 +26,7 @@ set block [ord::get_db_block]
 set ::env(SPF_MODE) flow
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
-source $platform/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -84,29 +84,15 @@ if {$scope eq "all"} {
 } elseif {$scope ne "hold"} {
   error "top_eco: TOP_ECO_REPAIR must be all or hold, not $scope"
 }
-# The hold margin is TOP_ECO_HOLD_MARGIN. Paths from the test and reset
-# ports get TOP_ECO_PORT_MARGIN more, by an earlier minimum input delay:
-# at 0.05 ns, scan_in[19] to u_axi_reset.stage1 read met here and -0.157 ns
-# at sign-off's fast corner (run top-a1f), and a margin of 0.25 ns on every
-# path added hold buffers by the hundred.
-set hold_margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 0.05}]
-set port_margin [expr {[info exists ::env(TOP_ECO_PORT_MARGIN)] ? $::env(TOP_ECO_PORT_MARGIN) : 0.0}]
-set margin_ports [get_ports {scan_en test_mode scan_in* core_rst_n axi_rst_n}]
-set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$port_margin}] $margin_ports
-puts "top_eco: repairing $scope, hold margin $hold_margin ns, $port_margin ns more from the test and reset ports"
-repair_timing -hold -hold_margin $hold_margin -verbose
 
-# Repair hold and removal of shift mode
-# The flow's constraints leave the reset ports without a hold relation, as
-# in func mode, but shift mode times them through the synchronizers'
-# bypass, and their removal at the synchronizers missed by up to 0.43 ns
-# (sign-off of run top-a1). The chains shift with both test ports high.
-set_case_analysis 1 $test_ports
-set reset_ports [get_ports {core_rst_n axi_rst_n}]
-unset_path_exceptions -hold -from $reset_ports
-set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$port_margin}] -add_delay $reset_ports
-repair_timing -hold -hold_margin $hold_margin -verbose
-unset_case_analysis $test_ports
+# Repair hold, with more margin at the test and reset ports
+set hold_margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 0.05}]
+set port_margin [expr {[info exists ::env(TOP_PORT_HOLD_MARGIN)] ? $::env(TOP_PORT_HOLD_MARGIN) : 0.0}]
+source [file join [file dirname [info script]] top_test_hold.tcl]
+puts "top_eco: repairing $scope"
+top_repair_test_hold $hold_margin $port_margin
+
+# Legalize
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source [file join [file dirname [info script]] top_channels.tcl]

@@ -31,8 +31,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair slew, capacitance, setup and hold
-# Setup is repaired with the test ports at their functional values and hold
-# with them free, as after the tree.
+# Setup is repaired with the test ports at their functional values, hold
+# with them free and then in shift mode.
 if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   repair_design_helper
   set test_ports [get_ports {scan_en test_mode}]
@@ -41,7 +41,8 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   repair_timing_helper -setup
   unset_case_analysis $test_ports
   puts "top_global_route_repair: repairing hold with a margin of $::env(HOLD_SLACK_MARGIN) ns"
-  repair_timing_helper -hold
+  source [file join [file dirname [info script]] top_test_hold.tcl]
+  top_repair_test_hold $::env(HOLD_SLACK_MARGIN) $::env(TOP_PORT_HOLD_MARGIN)
 }
 top_clear_channels
 log_cmd detailed_placement

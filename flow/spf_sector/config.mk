@@ -84,6 +84,14 @@ export SECTOR_MAX_UTILIZATION = 70
 # Power grid
 export PDN_TCL = $(PROJECT_SCRIPTS)/sector_pdn.tcl
 
+# Wire parasitics
+# The platform's layer values are a correlation on small designs. On
+# sector-eco2 they gave Metal5 0.086 fF/um where sign-off's extraction reads
+# 0.211, and Metal2 and Metal3 five and three times the resistance. The
+# file holds values fitted to sign-off's extraction of the routed partition
+# (scripts/rc_fit.py).
+export LAYER_PARASITICS_FILE = $(SECTOR_FLOW_DIR)/layer_rc.tcl
+
 # Placement
 # Chains are stitched and tie cells shared by location once the cells have
 # a rough place.

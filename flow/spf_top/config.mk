@@ -112,8 +112,16 @@ export TOP_SPREAD = 0
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(PROJECT_SCRIPTS)/placement_report.tcl
 
+# Wire parasitics
+# The platform's layer values are a correlation on small designs. On top-a1
+# they gave Metal5 0.086 fF/um where sign-off's extraction reads 0.247, so
+# the repair after global routing saw -0.036 ns and sign-off -1.452 ns on
+# the sector decode's long nets. The file holds values fitted to sign-off's
+# extraction of a routed top (scripts/rc_fit.py).
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
+
 # Repair margins
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
 
 # Scan chains and clock branches
@@ -181,10 +189,13 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_SCRIPTS)/top_detail_route.tcl
 # leaves what is left to the report.
 export DETAILED_ROUTE_END_ITERATION = 32
 
+# Hold at the test and reset ports
+# At a hold margin of 0.05 ns one input path read met in the ECO and
+# -0.157 ns at sign-off (run top-a1f), so paths from the test and reset
+# ports get 0.2 ns more, after global routing and in the ECO.
+export TOP_PORT_HOLD_MARGIN = 0.2
+
 # Timing ECO on the routed database (make top-eco, outside the top's result)
-# TOP_ECO_REPAIR = hold repairs hold only. At a hold margin of 0.05 ns one
-# input path read met in the ECO and -0.157 ns at sign-off (run top-a1f), so
-# paths from the test and reset ports get 0.2 ns more.
+# TOP_ECO_REPAIR = hold repairs hold only.
 export TOP_ECO_REPAIR = hold
 export TOP_ECO_HOLD_MARGIN = 0.05
-export TOP_ECO_PORT_MARGIN = 0.2

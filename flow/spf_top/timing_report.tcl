@@ -14,7 +14,7 @@ foreach lib $::env(TOP_LIBS) {
 }
 read_db $::env(TOP_ODB)
 read_sdc $::env(TOP_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 puts "timing_report: $::env(TOP_ODB) in mode $::env(SPF_MODE)"
 

@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""Layer RC fit against an extraction"""
+
+import argparse
+import re
+import sys
+
+import numpy as np
+
+
+def read_spef(path):
+    names = {}
+    nets = {}
+    cap_scale = res_scale = None
+    section = None
+    current = None
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                cap_scale = float(value) * {"PF": 1e3, "FF": 1.0}[unit.upper()]
+            elif line.startswith("*R_UNIT"):
+                value, unit = line.split()[1:3]
+                res_scale = float(value) * {"OHM": 1.0, "KOHM": 1e3}[unit.upper()]
+            elif line.startswith("*NAME_MAP"):
+                section = "names"
+            elif line.startswith("*D_NET"):
+                _, name, total = line.split()[:3]
+                current = names.get(name, name)
+                nets[current] = [float(total) * cap_scale, 0.0]
+                section = "net"
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith("*END"):
+                section = None
+                current = None
+            elif line.startswith("*CONN") or line.startswith("*CAP"):
+                section = "net"
+            elif section == "names" and line.startswith("*"):
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = fields[1].replace("\\", "")
+            elif section == "res":
+                fields = line.split()
+                if len(fields) == 4:
+                    nets[current][1] += float(fields[3]) * res_scale
+    if cap_scale is None or res_scale is None:
+        sys.exit(f"rc_fit: no units in {path}")
+    return nets
+
+
+def fit(matrix, values, names):
+    solution, *_ = np.linalg.lstsq(matrix, values, rcond=None)
+    negative = [name for name, value in zip(names, solution) if value <= 0.0]
+    if negative:
+        sys.exit(f"rc_fit: no positive fit on {', '.join(negative)}")
+    return solution
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("lengths")
+    parser.add_argument("spef")
+    parser.add_argument("output")
+    parser.add_argument("--source", required=True)
+    parser.add_argument("--minimum", type=float, default=50.0)
+    args = parser.parse_args()
+
+    # Join the routed lengths with the extraction
+    with open(args.lengths) as table:
+        header = table.readline().split()[2:]
+        rows = [line.split() for line in table]
+    if not rows or any(len(row) != len(header) + 2 for row in rows):
+        sys.exit(f"rc_fit: unreadable rows in {args.lengths}")
+    print(f"rc_fit: {len(rows)} nets in {args.lengths}")
+    extracted = read_spef(args.spef)
+    print(f"rc_fit: {len(extracted)} nets in {args.spef}")
+    layers = [name for name in header if not re.match(r"(Cont|Via|TopVia)", name)]
+    cuts = [name for name in header if name not in layers]
+    lengths, caps, resistances = [], [], []
+    usage = {"signal": np.zeros(len(header)), "clock": np.zeros(len(header))}
+    for row in rows:
+        name = row[0].replace("\\", "")
+        values = [float(value) for value in row[2:]]
+        if row[1] in usage:
+            usage[row[1]] += values
+        if row[1] != "signal" or name not in extracted or sum(values[header.index(n)] for n in layers) < args.minimum:
+            continue
+        lengths.append(values)
+        caps.append(extracted[name][0])
+        resistances.append(extracted[name][1])
+    if len(lengths) < 100:
+        sys.exit(f"rc_fit: only {len(lengths)} nets of at least {args.minimum} um matched")
+    matrix = np.array(lengths)
+    caps = np.array(caps)
+    resistances = np.array(resistances)
+    print(f"rc_fit: fitting {len(caps)} nets of at least {args.minimum} um")
+
+    # Fit capacitance per um on each layer
+    layer_index = [header.index(name) for name in layers]
+    used = [i for i in layer_index if matrix[:, i].sum() > 1000.0]
+    cap_fit = fit(matrix[:, used], caps, [header[i] for i in used])
+    error = matrix[:, used] @ cap_fit - caps
+    print(f"rc_fit: capacitance residual {np.sqrt(np.mean(error ** 2)):.2f} fF rms, "
+          f"mean net {caps.mean():.1f} fF")
+
+    # Fit resistance per um on each layer and per cut
+    cut_index = [header.index(name) for name in cuts if matrix[:, header.index(name)].sum() > 100.0]
+    res_fit = fit(matrix[:, used + cut_index], resistances, [header[i] for i in used + cut_index])
+    error = matrix[:, used + cut_index] @ res_fit - resistances
+    print(f"rc_fit: resistance residual {np.sqrt(np.mean(error ** 2)):.1f} ohm rms, "
+          f"mean net {resistances.mean():.1f} ohm")
+
+    # Write the layer settings in the units of set_layer_rc (kohm, pF)
+    with open(args.output, "w") as out:
+        out.write("# Layer parasitics fitted to the sign-off extraction\n\n")
+        out.write(f"# Generated by scripts/rc_fit.py from {args.source}\n# (make rc-fit); do not edit.\n")
+        out.write(f"# {len(caps)} routed nets of at least {args.minimum:g} um were fitted.\n")
+        out.write("source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl\n")
+        for position, index in enumerate(used):
+            name = header[index]
+            cap = cap_fit[position]
+            res = res_fit[position]
+            print(f"rc_fit: {name} {cap:.4f} fF/um {res:.4f} ohm/um")
+            out.write(f"set_layer_rc -layer {name} -resistance {res / 1e3:.5E} "
+                      f"-capacitance {cap / 1e3:.5E}\n")
+        for position, index in enumerate(cut_index):
+            name = header[index]
+            res = res_fit[len(used) + position]
+            print(f"rc_fit: {name} {res:.2f} ohm a cut")
+            out.write(f"set_layer_rc -via {name} -resistance {res / 1e3:.5E}\n")
+        # Average the layers by the lengths that each kind of net uses
+        for kind, total in usage.items():
+            weights = total[used]
+            if weights.sum() <= 0.0:
+                sys.exit(f"rc_fit: no routed {kind} nets")
+            cap = weights @ cap_fit / weights.sum()
+            res = weights @ res_fit[:len(used)] / weights.sum()
+            print(f"rc_fit: {kind} wires {cap:.4f} fF/um {res:.4f} ohm/um")
+            out.write(f"set_wire_rc -{kind} -resistance {res / 1e3:.5E} -capacitance {cap / 1e3:.5E}\n")
+    print(f"rc_fit: wrote {args.output}")
+
+
+if __name__ == "__main__":
+    main()
