@@ -49,9 +49,30 @@ foreach iterm [$root getITerms] {
 }
 puts "top_clock_trunk: [llength $sinks] sinks on core_clk"
 
+# Find the core_clk side of the register bridge
+# These are the registers with a path to or from an axi_clk register. On
+# the west tap their clock arrivals spread over 0.15 ns, and 50 pairs
+# across the bridge ended 0.10 to 0.12 ns apart (run top-a1), so they get
+# a small tap of their own, which the balancing hook matches to axi_clk.
+set axi_registers [all_registers -clock axi_clk]
+set core_registers [all_registers -clock core_clk]
+set bridge_registers {}
+foreach path_end [find_timing_paths -from $axi_registers -to $core_registers -group_path_count 1000 -endpoint_path_count 1] {
+  lappend bridge_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end endpoint]]] getName]
+}
+foreach path_end [find_timing_paths -from $core_registers -to $axi_registers -group_path_count 1000 -endpoint_path_count 1] {
+  lappend bridge_registers [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end startpoint]]] getName]
+}
+set bridge_registers [lsort -unique $bridge_registers]
+if {[llength $bridge_registers] == 0} {
+  error "top_clock_trunk: no core_clk register has a path to or from axi_clk"
+}
+puts "top_clock_trunk: [llength $bridge_registers] core_clk registers at the register bridge"
+
 # Sort the sinks into taps
 # Partition clock pins get a branch of their own. The top's sinks go to the
-# west end, to the north strip over each partition, or to the south trunk.
+# bridge tap, the west end, the north strip over each partition, or the
+# south trunk.
 set sector_x {}
 foreach sector $sectors {
   set box [$sector getBBox]
@@ -63,6 +84,10 @@ foreach iterm $sinks {
   set index [lsearch -exact $sectors $inst]
   if {$index >= 0} {
     dict set taps sector$index [list $iterm]
+    continue
+  }
+  if {[lsearch -exact -sorted $bridge_registers [$inst getName]] >= 0} {
+    dict lappend taps bridge $iterm
     continue
   }
   set box [$iterm getBBox]
@@ -171,7 +196,7 @@ dict for {tap members} $taps {
     }
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    set source [dict get $trunk_nets [regsub {^north} $tap sector]]
+    set source [dict get $trunk_nets [regsub {^north} [regsub {^bridge$} $tap west] sector]]
   }
   set master [expr {[string match sector* $tap] ? $pin_master : $tap_master}]
   set net [clock_buffer $master clock_tap_$tap $x $y $source]

@@ -89,6 +89,23 @@ proc top_region_of_name {name} {
   return ""
 }
 
+# Give the group of a cell that drives the configuration bus
+# Synthesis names the bridge's bus_wdata and part of its bus_addr registers
+# after nothing, and by their loads, the four partitions' port registers,
+# they joined the group over partition 3. Their axi_clk paths then crossed
+# the block twice and missed setup by 1.36 ns at global routing (run
+# top-r1), and their clock came from the far tap, 0.12 ns from axi_clk's
+# (run top-a1).
+proc top_region_of_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+      [regexp {^(bus_(req|write|addr|wdata)|range_write)\y} [[$iterm getNet] getName]]} {
+      return bridge
+    }
+  }
+  return ""
+}
+
 # Label the cells by name
 set label [dict create]
 set movable {}
@@ -96,6 +113,9 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} continue
   lappend movable $inst
   set region [top_region_of_name [$inst getName]]
+  if {$region eq ""} {
+    set region [top_region_of_driver $inst]
+  }
   if {$region ne ""} {
     dict set label $inst $region
   }

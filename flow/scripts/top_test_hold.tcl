@@ -1,5 +1,11 @@
 # spf_top hold repair at the test and reset ports
 
+# Read the constraints' reference-pin helpers
+# A session that loaded the flow's written SDC does not have them.
+if {[info commands ::at_mean_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+
 # Repair hold with the test ports free, then hold and removal of shift mode
 # Paths from the test and reset ports get port_margin more, by an earlier
 # minimum input delay: at 0.05 ns, scan_in[19] to u_axi_reset.stage1 read
