@@ -103,7 +103,8 @@ sector-final: $(SECTOR_RESULTS)/6_final.gds
 # Repair on the extracted wires, then route the touched nets again, in the
 # flow's variant eco, whose final report and GDS are the partition's result.
 SECTOR_ECO_RESULTS := $(SECTOR_WORK)/results/$(PLATFORM)/spf_sector/eco
-$(eval $(call content_key,eco,$(SECTOR_KEYS)/final.key flow/scripts/sector_eco.tcl flow/scripts/sector_route_layers.tcl))
+$(eval $(call content_key,eco,$(SECTOR_KEYS)/final.key flow/scripts/sector_eco.tcl flow/scripts/eco_place.tcl \
+  flow/scripts/sector_route_layers.tcl))
 $(SECTOR_ECO_RESULTS)/6_final.gds: $(SECTOR_RESULTS)/6_final.gds $(SECTOR_KEYS)/eco.key
 	@echo "sector: timing ECO"
 	@mkdir -p $(SECTOR_ECO_RESULTS)
@@ -233,7 +234,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # repair alone (TOP_ECO_REPAIR = hold) to -3.246 ns (run top-a1h).
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco
 TOP_LAYOUT := $(TOP_RESULTS)
-$(eval $(call content_key,eco,$(TOP_KEYS)/final.key flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl \
+$(eval $(call content_key,eco,$(TOP_KEYS)/final.key flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl flow/scripts/eco_place.tcl \
   flow/scripts/top_route_layers.tcl,$(TOP_KEYS)))
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_KEYS)/eco.key
 	@echo "top: timing ECO"

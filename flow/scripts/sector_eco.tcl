@@ -52,6 +52,8 @@ foreach net [$block getNets] {
 # Fillers leave no room for new or larger cells, so they go first and come
 # back after the router.
 remove_fillers
+source [file join [file dirname [info script]] eco_place.tcl]
+set recorded [eco_record_cells]
 source [file join [file dirname [info script]] sector_route_layers.tcl]
 global_route -start_incremental
 
@@ -71,8 +73,7 @@ repair_design -verbose
 
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-detailed_placement
-check_placement -verbose
+eco_legalize $recorded
 
 # Strip the wires of every net whose pins changed or moved
 set rerouted 0

@@ -49,6 +49,8 @@ foreach net [$block getNets] {
 # The layer adjustments are the global-routing stage's. The routes keep the
 # overflow that the stage handed on, so the incremental routes allow it too.
 remove_fillers
+source [file join [file dirname [info script]] eco_place.tcl]
+set recorded [eco_record_cells]
 source [file join [file dirname [info script]] top_route_layers.tcl]
 # The router takes its routes from the database's guides, so the clock
 # trunk keeps the straight guides of its own first route (see the
@@ -97,8 +99,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source [file join [file dirname [info script]] top_channels.tcl]
 top_clear_channels
-detailed_placement
-check_placement -verbose
+eco_legalize $recorded
 set_case_analysis 0 $test_ports
 report_worst_slack -max -digits 3
 unset_case_analysis $test_ports
