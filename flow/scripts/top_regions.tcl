@@ -120,6 +120,40 @@ foreach inst [$block getInsts] {
     dict set label $inst $region
   }
 }
+
+# Give the bus registers' next-state logic to the bridge as well
+# The hold term of each bus_wdata bit takes the bus itself as an input,
+# and by that net, which reaches every partition, the placer put it over
+# partition 3 (run top-r2), so the select from the west end crossed the
+# block and came back. The logic in front of the registers' data pins,
+# back to the first register, port or fixed block, joins the bridge.
+set cone {}
+dict for {inst region} $label {
+  if {$region eq "bridge" && [string match _* [$inst getName]]} {
+    lappend cone $inst
+  }
+}
+set coned 0
+while {[llength $cone] > 0} {
+  set next {}
+  foreach inst $cone {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      foreach source [[$iterm getNet] getITerms] {
+        if {![$source isOutputSignal]} continue
+        set driver [$source getInst]
+        if {[dict exists $label $driver] || [[$driver getMaster] isBlock] ||
+          [[$driver getMaster] isSequential] || [$driver getPlacementStatus] in {FIRM FIXED LOCKED COVER}} continue
+        dict set label $driver bridge
+        lappend next $driver
+        incr coned
+      }
+    }
+  }
+  set cone $next
+}
+puts "top_regions: [dict size $label] cells labelled by name and driven net, $coned of them in front of the bus registers"
 set named [dict size $label]
 
 # Give the vote of a pin on a fixed block or a port
