@@ -38,17 +38,6 @@ proc clock_buffer {master name x y input} {
   return $output
 }
 
-# Take the clock sinks off the port's net
-set root [[$block findBTerm core_clk] getNet]
-set sinks {}
-foreach iterm [$root getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend sinks $iterm
-    $iterm disconnect
-  }
-}
-puts "top_clock_trunk: [llength $sinks] sinks on core_clk"
-
 # Find the core_clk side of the register bridge
 # These are the registers with a path to or from an axi_clk register. On
 # the west tap their clock arrivals spread over 0.15 ns, and 50 pairs
@@ -68,6 +57,17 @@ if {[llength $bridge_registers] == 0} {
   error "top_clock_trunk: no core_clk register has a path to or from axi_clk"
 }
 puts "top_clock_trunk: [llength $bridge_registers] core_clk registers at the register bridge"
+
+# Take the clock sinks off the port's net
+set root [[$block findBTerm core_clk] getNet]
+set sinks {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+    $iterm disconnect
+  }
+}
+puts "top_clock_trunk: [llength $sinks] sinks on core_clk"
 
 # Sort the sinks into taps
 # Partition clock pins get a branch of their own. The top's sinks go to the

@@ -91,8 +91,10 @@ export TOP_BRIDGE_SIDE = west
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/top_place.tcl
 export PRE_RESIZE_TCL = $(PROJECT_SCRIPTS)/top_ties.tcl
 # Timing-driven placement crashed with RSZ-2008 at an overflow of 0.63
-# with the regions in place, so its net reweighting stops at 0.30.
-export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {30 15}
+# with the regions in place, and again at 0.30 once the bus registers' logic
+# joined the bridge (run top-r2, with GPL_KEEP_OVERFLOW = 0 too), so its net
+# reweighting runs at 0.35 and 0.15.
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {35 15}
 export POST_RESIZE_TCL = $(PROJECT_SCRIPTS)/top_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
