@@ -30,6 +30,10 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Write the constraints before the hold repair changes port delays and
+# exceptions in this session
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # Record every net's pins and their places
 proc net_pins {net} {
   set pins {}
@@ -165,5 +169,4 @@ global_connect
 check_placement
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 puts "top_eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"

@@ -48,4 +48,8 @@ top_clear_channels
 log_cmd detailed_placement
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt_repaired.sdc
+
+# Hand on the constraints as they were loaded
+# The hold repair at the test and reset ports changes port delays and
+# exceptions in the session, which the later stages must not read.
+file copy -force $::env(RESULTS_DIR)/5_1_grt_route.sdc $::env(RESULTS_DIR)/5_1_grt_repaired.sdc
