@@ -267,7 +267,11 @@ Own measures on ``top-a1`` with the partition of ``sector-eco2``:
 
 Flat timing now reads the partition's parasitics: ``scripts/flat_design.tcl`` read the
 partition's SPEF with its ``|`` divider, which left 183,972 partition drivers without
-parasitics. Read with ``/`` it leaves 3,500, which were not traced. The fast hold inside
+parasitics. Read with ``/`` it leaves 3,500, and each of them drives no net: 2,984
+clock-tree dummy loads (``clkload*``) of the top and the partitions, the 512 data
+outputs of the bank macros' write ports (``A_DOUT``), which the partition leaves open,
+and the four unread AXI address bits (listed by ``report_parasitic_annotation
+-report_unannotated`` on ``top-a1``, fast corner). The fast hold inside
 partition 3 that the earlier flat run showed (-0.212 ns) came from those missing
 parasitics (record ``sector-closure``).
 
