@@ -106,6 +106,16 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core_reference -max 4.5 $test_outputs
   set_output_delay {*}$core_reference -min 0.0 $test_outputs
 
+  # Scan inputs of the partitions
+  # Inside a partition each scan input reaches only the SCD pins of its
+  # chains' first flops, whose SCE follows scan_en, held at 0 here, so the
+  # path carries nothing in functional operation. The chain trace of make
+  # scan-shift-top proves that structure on the routed netlists. The
+  # partition's timing view has no such condition and would time the
+  # 5 mm from the west edge to partition 3 against one core_clk period.
+  # The hold check stays.
+  set_false_path -setup -from [get_ports scan_in*] -through [get_pins u_sector*/scan_in*]
+
   # Asynchronous resets
   # core_rst_n is asserted asynchronously and released through a two-stage
   # core_clk synchronizer, so it is bounded to one core_clk period

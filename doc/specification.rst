@@ -1095,7 +1095,11 @@ Port delays count from the mean clock arrival at the port registers, at every co
      - 29.75 ns
 
 Every port is driven by ``sg13g2_buf_4`` and loaded with 10 fF. ``scan_en`` and
-``test_mode`` are held by case analysis in each sign-off mode. ``core_rst_n`` and
+``test_mode`` are held by case analysis in each sign-off mode. In ``func`` the paths
+from ``scan_in`` through the partitions' scan inputs are false for setup: inside a partition
+each reaches only the scan inputs of its chains' first flip-flops, whose scan enable
+follows ``scan_en``, and the chain trace of the scan shift simulation checks that on
+the routed netlists. ``core_rst_n`` and
 ``axi_rst_n`` are asserted asynchronously in ``func`` and reach only their
 synchronizers, so they keep a maximum delay of one period of their own clock and no hold
 check.

@@ -14,7 +14,8 @@ scan-shift-top:
 
 # Bad inputs
 # Each case must fail with every message given. An open scan input breaks
-# the trace and the shift, and a scan enable tied low breaks the shift alone.
+# the trace and the shift, a scan enable tied low breaks the shift alone, and
+# a scan input on a data pin is found by the trace.
 SCAN_CASES := tests/cases/scan_shift
 SCAN_SELFTEST := build/scan_shift/selftest
 define scan_expect_failure
@@ -35,4 +36,6 @@ scan-shift-selftest:
 	  'chain [0-9]+ is broken after' 'chain [0-9]+ never passes the sequence through' 'chain is broken')
 	$(call scan_expect_failure,scan_enable_tied,SCAN_EDIT=$(SCAN_CASES)/scan_enable_tied.tcl $(SCAN_SHIFT) sector $(SCAN_SECTOR_NETLIST), \
 	  'on chains. 0 on none. 0 on two' 'chain [0-9]+ length [0-9]+. [0-9]+ of [0-9]+ bits wrong' 'a chain did not shift')
+	$(call scan_expect_failure,scan_in_to_data,SCAN_EDIT=$(SCAN_CASES)/scan_in_to_data.tcl $(SCAN_SHIFT) sector $(SCAN_SECTOR_NETLIST), \
+	  'scan_in.0. reaches D of')
 	@echo "scan-shift-selftest: every bad input failed"

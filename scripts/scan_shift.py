@@ -13,6 +13,9 @@ PASS_CELLS = [
     (re.compile(r"sg13g2_dllrq_\d+$"), "D", "Q", False),
 ]
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+# Antenna diodes, and the output pins that drive a net
+DIODE = re.compile(r"sg13g2_antennanp$")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO"}
 
 TOKEN = re.compile(r"""
     (?P<escaped>\\\S+)
@@ -284,6 +287,67 @@ class Design:
                         pending.append((path[:-1], parent_module, outer, inverted))
         return stops
 
+    def enabled_flops(self):
+        # List the scan flops whose SCE follows scan_en through pass cells, not inverted
+        enabled = set()
+        seen = set()
+        pending = [((), self.top, self.port_net(self.top, "scan_en", 0), False)]
+        while pending:
+            path, module, net, inverted = pending.pop()
+            if (path, net) in seen:
+                continue
+            seen.add((path, net))
+            for cell, name, pin, bit, pins in self.loads[module].get(net, []):
+                if SCAN_FLOP.match(cell):
+                    if pin == "SCE" and not inverted:
+                        enabled.add(path + (name,))
+                    continue
+                if cell in self.modules:
+                    if self.modules[cell].direction.get(pin) == "input":
+                        pending.append((path + (name,), cell, self.port_net(cell, pin, bit), inverted))
+                    continue
+                for pattern, input_pin, output_pin, inverts in PASS_CELLS:
+                    if pattern.match(cell) and pin == input_pin:
+                        output = self.pin_net(pins, output_pin, 0, module)
+                        if output is not None:
+                            pending.append((path, module, output, inverted ^ inverts))
+        return enabled
+
+    def functional_reach(self, chain, enabled):
+        # List what scan_in[chain] reaches besides pass cells and enabled scan inputs
+        # With scan_en low every scan flop takes D, so an input that reaches
+        # only the SCD pins of flops whose SCE follows scan_en is idle in
+        # functional operation.
+        found = []
+        seen = set()
+        pending = [((), self.top, self.port_net(self.top, "scan_in", chain))]
+        while pending:
+            path, module, net = pending.pop()
+            if (path, net) in seen:
+                continue
+            seen.add((path, net))
+            for cell, name, pin, bit, pins in self.loads[module].get(net, []):
+                if DIODE.match(cell) or (cell not in self.modules and pin in OUTPUT_PINS):
+                    continue
+                if SCAN_FLOP.match(cell):
+                    if pin != "SCD" or path + (name,) not in enabled:
+                        found.append(f"{pin} of {show(path + (name,))}")
+                    continue
+                if cell in self.modules:
+                    if self.modules[cell].direction.get(pin) == "input":
+                        pending.append((path + (name,), cell, self.port_net(cell, pin, bit)))
+                    continue
+                passes = False
+                for pattern, input_pin, output_pin, inverts in PASS_CELLS:
+                    if pattern.match(cell) and pin == input_pin:
+                        passes = True
+                        output = self.pin_net(pins, output_pin, 0, module)
+                        if output is not None:
+                            pending.append((path, module, output))
+                if not passes:
+                    found.append(f"{pin} of {show(path + (name,))} ({cell})")
+        return found
+
     def module_at(self, path):
         module = self.top
         for name in path:
@@ -378,6 +442,20 @@ def main():
         else:
             lengths.append(len(members))
             print(f"scan_shift: chain {chain} traced, {len(members)} flops, {show(members[0]) if members else 'none'} to {show(members[-1]) if members else 'none'}")
+
+    # Every scan input idle in functional operation
+    # The top's functional constraints leave the paths from scan_in into the
+    # partitions untimed, which this trace proves.
+    enabled = design.enabled_flops()
+    leaks = 0
+    for chain in range(chain_count):
+        found = design.functional_reach(chain, enabled)
+        if found:
+            leaks += 1
+            print(f"scan_shift: scan_in[{chain}] reaches {', '.join(found[:4])}, which scan_en does not hold")
+    failures += leaks
+    if not leaks:
+        print(f"scan_shift: every scan_in reaches only scan inputs of flops that scan_en holds, {len(enabled)} flops")
 
     # Every scan flop on exactly one chain
     shared = [flop for flop, chains in chained.items() if len(chains) > 1]
