@@ -240,7 +240,7 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_KEYS)/eco.key
 	@echo "top: timing ECO"
 	@mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_ODB=$(TOP_RESULTS)/6_final.odb
+	  ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds

@@ -121,6 +121,26 @@ foreach net [$block getNets] {
   }
   incr rerouted
 }
+
+# Strip the wires of the nets in the router's last violations
+# The router left a short between two nets over a readout macro's edge
+# after its last round (run top-r2a). Routed again with the repaired
+# nets, they find other tracks.
+if {[info exists ::env(ECO_DRC_REPORT)] && [file exists $::env(ECO_DRC_REPORT)]} {
+  set file [open $::env(ECO_DRC_REPORT)]
+  set shorted [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  foreach entry $shorted {
+    set net [$block findNet [string range $entry 4 end]]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "top_eco: [llength $shorted] nets in $::env(ECO_DRC_REPORT) stripped"
+}
 puts "top_eco: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 
