@@ -227,11 +227,10 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # Timing ECO on the routed database
 # The stage repairs on the routed database and routes the touched nets
 # again, in the flow's variant eco. It is not part of the top's result
-# (TOP_LAYOUT): every round so far left the top worse, because the
-# incremental router sent the touched nets through the busy north strip.
-# The full repair took setup from -11.57 to -21.47 ns on top-t1 (run
-# top-e1) and from -1.452 to -3.351 ns on top-a1 (run top-a1f), and the hold
-# repair alone (TOP_ECO_REPAIR = hold) to -3.246 ns (run top-a1h).
+# (TOP_LAYOUT). The rounds on top-a1 moved the repairs' neighbours and left
+# setup worse (-1.452 to -3.351 ns, run top-a1f). The stage now holds every
+# untouched cell, and its three rounds on top-r2a were still in detailed
+# routing, in antenna rounds, after 100 minutes.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco
 TOP_LAYOUT := $(TOP_RESULTS)
 $(eval $(call content_key,eco,$(TOP_KEYS)/final.key flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl flow/scripts/eco_place.tcl \

@@ -59,9 +59,10 @@ Findings
        at each partition's pins, and a north strip of about 100 um sized from its
        tracks. The register bridge sits at the west end, with the sector decode's
        ranges written over the ``cfg_`` bus and the answers chained, so only the
-       ``cfg_`` bus crosses the strip from the bridge.
-     - top-level global route, no overflow without ``-allow_congestion`` (run
-       ``top-a1``, record ``top-closure``)
+       ``cfg_`` bus crosses the strip from the bridge, driven by registers placed
+       with the bridge.
+     - top-level global route, no overflow without ``-allow_congestion``, and setup
+       met at sign-off (run ``top-r2a``, record ``top-closure``)
    * - R6
      - Both outer lanes sending to one bank for five cycles fill its four-entry write
        FIFO. The fifth stub is dropped after its slot was reserved, and the lookup reads
@@ -111,7 +112,7 @@ Findings
        ``pair_`` pins and output registers in a central gap between them, the merger
        north of them, in a strip of about 280 um.
      - top-level global route, no overflow without ``-allow_congestion`` (run
-       ``top-a1``, record ``top-closure``)
+       ``top-r2a``, record ``top-closure``)
    * - R12
      - Windows of one pair each fill the window count FIFO long before the 1024-entry
        buffer, and no stall was planned for it.

@@ -97,10 +97,11 @@ Runs
      - -1.360 ns, on the register bridge's bus (record ``top-closure``)
    * - ``top-r2a``
      - bus registers and their logic with the bridge, bridge tap
-     - -0.187 ns, only at ``u_sector3/scan_in[3]`` and ``[2]``
+     - -0.187 ns, only at ``u_sector3/scan_in[3]`` and ``[2]``; +0.083 ns at sign-off
    * - ``sector-rc``
      - fitted values in the partition
-     - +0.014 ns after the tree's repair (sign-off below)
+     - +0.014 ns after the tree's repair; +0.091 ns at sign-off (record
+       ``sector-closure``)
 
 With the fitted values the partition reads -0.262 ns at placement, where it read
 +0.201 ns with the platform's, and the tree's repair closes it to +0.014 ns.

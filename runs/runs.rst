@@ -398,3 +398,34 @@ design area (standard cells and macros inside the level's core).
      - 0 (router)
      - not recorded
      - ``top-closure``
+   * - ``sector-rc``
+     - ``spf_sector``
+     - fitted wire values from global placement; ECO holding untouched cells; GDS,
+       whole sign-off; not adopted (clock check fails)
+     - +0.091 (sign-off)
+     - 0.0
+     - -0.094 (sign-off, fast)
+     - not recorded
+     - 0 (router), DRC clean
+     - 1,206,464 (sign-off cell area)
+     - ``sector-closure``
+   * - ``top-r1``
+     - ``spf_top``
+     - fitted wire values from global placement; global route
+     - -1.360 (global route, fitted values)
+     - not recorded
+     - not recorded
+     - 0, without ``-allow_congestion``
+     - not routed
+     - not recorded
+     - ``top-closure``
+   * - ``top-r2a``
+     - ``spf_top``
+     - bus registers with the bridge, bridge tap; GDS, sign-off
+     - +0.083 (sign-off)
+     - 0.0
+     - -0.017 (sign-off, fast)
+     - 0, without ``-allow_congestion``
+     - 1 (router, a short over a readout macro's edge); DRC clean
+     - 554,490 (sign-off cell area)
+     - ``top-closure``

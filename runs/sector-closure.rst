@@ -347,3 +347,45 @@ new views would need the top routed again. The scripts of these runs (pin buffer
 ECO's delay cells for hold endpoints that repair leaves) are therefore not in the
 flow, and ``make`` still builds ``sector-eco2``. The setup loop and the bank pins stay
 open in ``signoff/pending``.
+
+Fitted parasitics (run ``sector-rc``)
+-------------------------------------
+
+With the platform's wire values the partition read +0.201 ns at placement and -0.607 ns
+at sign-off after its ECO. With the values fitted to sign-off's extraction (record
+``parasitics``) it reads -0.262 ns at placement, on the same loop from ``reads_window``
+through an engine's request and a bank arbiter, now with the fanout buffers of the
+grant visible at their real loads, and the tree's repair closes it to +0.014 ns. The
+run went from global placement of the present synthesis and floorplan through routing
+(0 violations) and the ECO stage, which now holds every cell that its repair leaves as
+it was (50,984 held, 2,625 nets routed again). Whole sign-off (``build/so_sector_rc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``sector-eco2``
+     - ``sector-rc``
+   * - Setup, slow
+     - -0.607 ns, 86 endpoints
+     - +0.091 ns
+   * - Hold, fast
+     - -0.062 ns, 5 endpoints
+     - -0.094 ns, 35 endpoints (``u_queue/front_entry[193]`` to ``u_queue/out_data[1]``);
+       the ECO's hold repair had stopped at -0.017 ns on the global routes (RSZ-0064)
+   * - Slew and capacitance, slow
+     - 37 and 30 pins
+     - 3 (bank ``A_DIN``, up to 0.668 ns) and 10 (bank ``B_DOUT``, up to 77.9 fF)
+   * - Clocks
+     - pass
+     - fail: 15 clock pins of one bin-writer slot at 477 ps slew at the typical corner
+       (limit 150 ps), behind the leaf buffer ``clkbuf_3_0_0`` of its gated clock, whose
+       5 sinks span 205 by 276 um and whose routed net carries 384 fF
+   * - DRC, LVS, antennas, IR, bench, gatesim, coverage, mutants, equivalence
+     - pass
+     - pass
+
+The partition's result stays ``sector-eco2`` for now, since ``sector-rc`` fails the clock
+check outright, and the top of this session was routed on ``sector-eco2``'s views. The
+gated slot clock's leaf and the hold at the queue's outputs come next, then the views
+of ``sector-rc`` and the top on them.

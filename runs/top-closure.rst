@@ -310,15 +310,148 @@ busy north strip: ``u_distributor.input_data[118]`` came to drive 456 fF. The EC
 therefore not part of the top's result; ``make top-eco`` keeps the stage for a later
 round that holds its untouched neighbours in place.
 
+Fitted parasitics and the bridge's bus registers
+------------------------------------------------
+
+The setup miss of ``top-a1`` came from the flow's wire values, not from the routes: the
+repair after global routing read -0.036 ns where sign-off read -1.452 ns, with the
+decode's long nets at half their extracted load (record ``parasitics``). Both levels now
+read layer values fitted to sign-off's extraction.
+
+Run ``top-r1`` took the top from global placement to global routing with the fitted
+values, and its repair after global routing also mends hold at the test and reset ports
+and in shift mode. Timed afresh at global routing in func mode, it missed setup by
+1.360 ns, on paths that ``top-a1`` had hidden:
+
+.. code-block:: text
+
+   u_axi.access_addr[8]$_DFFE_PP_ (axi_clk, x 131 um)
+     -> _25123_ (x 4,937 um) -> _25124_ (x 541 um) -> _27855_/D (core_clk, x 4,912 um)
+   slack -1.360 ns; 112 endpoints, the bridge's shadow registers down to -0.69 ns
+
+``_27855_`` and 35 more registers drive ``bus_wdata`` and ``bus_addr``, the
+configuration bus. Synthesis leaves them unnamed, so the placement regions labelled them
+by their loads, the four partitions' port registers, and they sat over partition 3.
+Their ``axi_clk`` paths crossed the block and came back, and at the bridge skew
+measure they were the registers 0.12 ns from ``axi_clk`` (run ``top-a1``). The regions
+now give the bridge every cell that drives the bus and the logic in front of their
+data pins, back to the first register (``flow/scripts/top_regions.tcl``, 123 cells).
+The clock trunk gives the 229 ``core_clk`` registers with a path to or from ``axi_clk``
+a tap of their own at the west end (``clock_tap_bridge``), which the balancing hook
+matches to ``axi_clk``. With the first placement of ``top-r2`` the timing-driven
+placer stopped on RSZ-2008 at an overflow of 0.30, with the hold of changes kept and
+without, so its reweighting now runs at 0.35 and 0.15 (``top-r2a``).
+
+.. list-table:: Func mode, slow corner
+   :header-rows: 1
+
+   * - Run
+     - At global routing, fitted values
+     - Sign-off
+   * - ``top-a1``
+     - -1.117 ns
+     - -1.452 ns, 113 endpoints
+   * - ``top-r1``
+     - -1.360 ns (bus registers over partition 3)
+     - not routed
+   * - ``top-r2a``
+     - -0.187 ns, at ``u_sector3/scan_in[3]`` and ``[2]`` only
+     - +0.083 ns
+
+The last two misses at global routing were the paths from ``scan_in[15]`` on the west
+edge to partition 3's scan inputs, 5 mm away, timed in func mode through the
+partition's view, which has no condition on ``scan_en``. Inside the partition each scan
+input reaches only the scan input of its chains' first flops, whose SCE follows
+``scan_en``, held at 0 in func. The func constraints now make these paths false for
+setup, and the chain trace of the scan shift simulation proves the structure on the
+routed netlists: it fails when a scan input reaches any other pin (checked on a partition
+with one flop's data input moved onto ``scan_in[0]``).
+
+Sign-off of ``top-r2a`` (``build/so_r2a``, every check but DRC, bench, coverage and
+mutants, which do not depend on the layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``top-a1``
+     - ``top-r2a``
+   * - Setup, func, slow
+     - -1.452 ns, 113 endpoints
+     - +0.083 ns
+   * - Hold, fast
+     - -0.160 ns at ``scan_in[19]``
+     - -0.017 ns at ``stub_data[12]`` to ``u_distributor.input_data[12]``, 8 endpoints
+   * - Removal, shift
+     - -0.431 ns at ``u_axi_reset.stage2``
+     - met
+   * - Slew, slow
+     - 7 pins
+     - none
+   * - Capacitance, slow
+     - 7 pins
+     - 8 pins, readout macro ``A_DOUT``, up to 74.3 fF (limit 64 fF)
+   * - Clocks, LVS, IR, routing, gatesim, equivalence
+     - pass
+     - pass
+   * - Cell area, power
+     - 547,165 um2, 222.1 mW
+     - 554,490 um2, 223.1 mW
+
+The router left one Metal5 short over the edge of readout macro 0 after its last round
+(``net8761`` and ``net12254``), which sign-off's routing check, DRC and LVS do not find.
+The ECO stage now strips the wires of the nets in the router's last report and routes
+them again with its repairs.
+
+The own measures on ``top-r2a`` with the partition's ``sector-eco2`` outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - ``top-a1``
+     - ``top-r2a``
+   * - ``make measure-bridge-skew``
+     - fail: 50 of 2,717 pairs 0.100 to 0.120 ns apart (slow)
+     - pass: worst pair 0.068 ns (slow), 0.025 ns (fast); the 229 ``core_clk``
+       registers arrive within 14 ps of each other (slow)
+   * - ``make measure-level-skew``
+     - 0.386 ns (slow), 0.290 ns (fast)
+     - 0.394 ns (slow), 0.376 ns (fast), pass
+   * - ``make measure-flat-timing``
+     - func setup -1.452 ns, hold -0.079 ns; shift hold -0.436 ns
+     - func setup -0.607 ns and hold -0.056 ns, shift hold -0.056 ns, all inside the
+       partitions (as in ``sector-eco2``'s own run)
+   * - ``make measure-channels``, ``make measure-utilization``
+     - pass, 52.04%
+     - pass, 52.04%
+   * - DRC (sign-off, ``build/so_r2a_drc``)
+     - pass
+     - pass, 3,562 s
+
+ECO rounds on ``top-r2a``
+-------------------------
+
+The ECO stage now holds every cell that its repair leaves as it was while the new and
+resized cells are legalized (27,955 held), strips the wires of the nets in the
+router's last report, and buffers each readout macro output whose farthest load lies
+more than 100 um away at its pin (24 outputs). The buffers are added after the
+repairs, because ``repair_design`` stopped on the database edits with ``[ERROR EST-0104]
+inconsistent parasitics state``, and ``insert_buffer`` with the incremental routes open
+ended in signal 8. Three rounds started from ``top-r2a``: hold only (76 hold cells, 154
+nets routed again), the full repair (177 nets) and the full repair with the pin
+buffers (225 nets). Each read +0.04 to +0.11 ns of setup and +0.05 ns of hold on its
+global routes, but the detailed router's antenna rounds took about 4 minutes an
+iteration with several hundred violations left, and after 100 minutes none had
+finished. They are not the result, and the top's hold and capacitance misses stay open.
+
 Not done
 --------
 
-* Setup in the sector decode and the readout macros' pins: the next step is a repair
-  of those paths whose moved cells are held in place, so that only the new nets are
-  routed, or a placement that takes the distributor's input registers and compares
-  apart (about 480 nets still cross the strip over the distributor).
-* The partition's setup and bank pins (record ``sector-closure``).
-* The register pairs of the bridge 0.1 to 0.12 ns apart at the slow corner.
+* Hold at eight stub inputs (-0.017 ns) and the readout macros' data outputs (up to
+  74.3 fF): the ECO rounds above, finished, or the pin buffers put in before routing.
+* The partition's hold, bank pins and the clock slew of run ``sector-rc``, then the top
+  routed on its views (record ``sector-closure``).
 * The Liberty views against sign-off (record ``handoff-views``).
 * One mutant survives in the seed projector's early-take rule, which the
   specification does not state as a figure; sign-off's mutants check passes with it.

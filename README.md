@@ -8,7 +8,7 @@ readout neighbor, sorted by bend. The top level `spf_top` holds four copies of t
 hardened partition `spf_sector` (four two-port 256x32 bin banks each) and a
 readout buffer on two single-port 512x64 macros, 18 SRAM macros in all.
 
-![Routed spf_top, run top-a1](runs/spf_top_routed.png)
+![Routed spf_top, run top-r2a](runs/spf_top_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no router violation
 and have been through `signoff`; the open items are listed below and in
@@ -25,15 +25,15 @@ and have been through `signoff`; the open items are listed below and in
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20 | sign-off `mutants` | `f9ee90c` |
 | Coverage of lines and branches | 90% | passes | sign-off `coverage` | `f9ee90c` |
 | Outline, utilization at RTL freeze | 3.5:1, 52% | die 6,462.72 x 1,844.64 um, 52.03% | record `outline` | `a7b1361` |
-| Plain channels between partitions | at most 30 um | 29.76 um, only the clock branch and fill in the central one | `make measure-channels`, `top-a1` | `a35ede6` |
-| Top global route | 0 overflow | 0, without `-allow_congestion` | `top-a1`, record `top-closure` | `a35ede6` |
-| Top detailed route, DRC, LVS, antennas | clean | 0 router violations; DRC, LVS and antennas pass | sign-off, `top-a1` | `a35ede6` |
-| Top setup, func, slow corner | 0 | -1.452 ns, 113 endpoints (-11.573 ns in `top-t1`) | sign-off, `top-a1` | `a35ede6` |
-| Top hold and removal, both modes | 0 | hold -0.160 ns at `scan_in[19]`, removal -0.431 ns at the `axi_clk` reset synchronizer in shift | sign-off, `top-a1` | `a35ede6` |
-| Top slew and capacitance | within limits | 7 and 7 pins over, most at the readout macros' pins (58 and 17 in `top-t1`) | sign-off, `top-a1` | `a35ede6` |
-| `axi_clk` against `core_clk` at the bridge | 0.1 ns | means within 0.009 ns; 50 of 2,717 register pairs up to 0.120 ns apart (slow) | `make measure-bridge-skew`, `top-a1` | `a35ede6` |
-| Insertion delay across the levels (pairs across the partition pins) | within 0.5 ns | 0.386 ns (slow), 0.290 ns (fast) | `make measure-level-skew`, `top-a1` | `a35ede6` |
-| Flat timing across the levels, func | 0 | setup -1.452 ns (slow), hold -0.079 ns (fast) | `make measure-flat-timing`, `top-a1` | `a35ede6` |
+| Plain channels between partitions | at most 30 um | 29.76 um, only the clock branch, its antenna diodes and fill in the central one | `make measure-channels`, `top-r2a` | `COMMIT` |
+| Top global route | 0 overflow | 0, without `-allow_congestion` | `top-r2a`, record `top-closure` | `COMMIT` |
+| Top detailed route, DRC, LVS, antennas | clean | DRC, LVS and antennas pass; the router's last report holds one Metal5 short over a readout macro's edge, which sign-off's routing check, DRC and LVS do not find | sign-off, `top-r2a` | `COMMIT` |
+| Top setup, func, slow corner | 0 | +0.083 ns (-1.452 ns in `top-a1`) | sign-off, `top-r2a` | `COMMIT` |
+| Top hold and removal, both modes | 0 | hold -0.017 ns at `stub_data[12]`, 8 endpoints; removal met | sign-off, `top-r2a` | `COMMIT` |
+| Top slew and capacitance | within limits | no slew pin; 8 readout macro data outputs over 64 fF, up to 74.3 fF | sign-off, `top-r2a` | `COMMIT` |
+| `axi_clk` against `core_clk` at the bridge | 0.1 ns | every one of 2,717 register pairs within 0.068 ns (slow) and 0.025 ns (fast) | `make measure-bridge-skew`, `top-r2a` | `COMMIT` |
+| Insertion delay across the levels (pairs across the partition pins) | within 0.5 ns | 0.394 ns (slow), 0.376 ns (fast) | `make measure-level-skew`, `top-r2a` | `COMMIT` |
+| Flat timing across the levels, func | 0 | setup -0.607 ns (slow) and hold -0.056 ns (fast), both inside the partitions | `make measure-flat-timing`, `top-r2a` | `COMMIT` |
 | IR drop, top level (share of 3%) | 1.5% | 0.062% | sign-off `ir`, `top-a1` | `a35ede6` |
 | Partition setup / hold, func | 0 | -0.607 / -0.062 ns | `sector-eco2`, record `sector-final` | `a7b1361` |
 | Partition slew and capacitance | within limits | 37 and 30 pins over (slow) | `sector-eco2` | `a7b1361` |
@@ -50,21 +50,26 @@ inside the design.
 Closed: specification, interface, design review (with the review of the register
 bridge's move, rows R13 to R16), rebank record, reference model, RTL, testbench,
 mutants and coverage, constraints by mode, outline, scan shift through all chains, the
-top's global route without overflow, the top's channels, and the hand-off target with
-its pin order and Liberty check (`make handoff`, `make liberty-check`).
+top's global route without overflow, the top's setup, removal and slew, its channels,
+clock balance at the bridge and across the levels, and the hand-off target with its
+pin order and Liberty check (`make handoff`, `make liberty-check`). Both levels time
+their wires with values fitted to sign-off's extraction (record `parasitics`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top setup on the sector decode's paths in the north strip, hold at one scan input,
-  removal at the `axi_clk` reset synchronizer in shift, and slew and capacitance at the
-  readout macros' pins (record `top-closure`). The ECO stage (`make top-eco`) mends
-  hold and removal, but its reroutes through the busy strip made setup worse in every
-  round, so the top's result is its routed database without the ECO.
-- Partition setup on the engines' request and grant loop, and slew and capacitance at
-  the bank pins (records `sector-final` and `sector-closure`; three placement trials
-  did not close it).
-- Bridge skew per register pair, flat timing, and the Liberty views against sign-off
-  (record `handoff-views`).
+- Top hold at eight stub inputs (-0.017 ns) and capacitance at eight readout macro data
+  outputs (up to 74.3 fF), in run `top-r2a` (record `top-closure`). The ECO stage
+  (`make top-eco`) now holds untouched cells in place, buffers the macro outputs at
+  their pins and repairs hold, but its rounds on `top-r2a` were still in detailed
+  routing at the end of the session, so the top's result is its routed database
+  without the ECO.
+- The partition: its result `sector-eco2` misses setup on the engines' request and
+  grant loop and has slew and capacitance at the bank pins. Run `sector-rc`, with the
+  fitted wire values, meets setup (+0.091 ns) but misses hold at the queue's outputs
+  (-0.094 ns) and the clock slew limit at one bin-writer slot, so it is not yet the
+  result (record `sector-closure`).
+- Flat timing, which shows the partition's own misses, and the Liberty views against
+  sign-off (record `handoff-views`).
 
 ## Layout of the repository
 
