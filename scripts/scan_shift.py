@@ -248,6 +248,19 @@ class Design:
             elif cell in self.modules:
                 yield from self.flops(cell, path + (name,))
 
+    def hop(self, path, module, cell, name, pin, bit, pins):
+        # Give where a load passes its net on, as (path, module, net, inverts),
+        # or None for a load that is neither a pass cell nor a lower module
+        if cell in self.modules:
+            if self.modules[cell].direction.get(pin) != "input":
+                return []
+            return [(path + (name,), cell, self.port_net(cell, pin, bit), False)]
+        for pattern, input_pin, output_pin, inverts in PASS_CELLS:
+            if pattern.match(cell) and pin == input_pin:
+                output = self.pin_net(pins, output_pin, 0, module)
+                return [] if output is None else [(path, module, output, inverts)]
+        return None
+
     def next_stops(self, path, module, net, inverted):
         # Follow a net through pass cells and hierarchy to scan inputs and scan outputs
         stops = []
@@ -263,16 +276,8 @@ class Design:
                     if pin == "SCD":
                         stops.append(("flop", path + (name,), module, pins, inverted))
                     continue
-                if cell in self.modules:
-                    child = self.modules[cell]
-                    if child.direction.get(pin) == "input":
-                        pending.append((path + (name,), cell, self.port_net(cell, pin, bit), inverted))
-                    continue
-                for pattern, input_pin, output_pin, inverts in PASS_CELLS:
-                    if pattern.match(cell) and pin == input_pin:
-                        output = self.pin_net(pins, output_pin, 0, module)
-                        if output is not None:
-                            pending.append((path, module, output, inverted ^ inverts))
+                for next_path, next_module, output, inverts in self.hop(path, module, cell, name, pin, bit, pins) or []:
+                    pending.append((next_path, next_module, output, inverted ^ inverts))
             port = self.port_bits[module].get(net)
             if port is None or self.modules[module].direction.get(port[0]) != "output":
                 continue
@@ -302,15 +307,8 @@ class Design:
                     if pin == "SCE" and not inverted:
                         enabled.add(path + (name,))
                     continue
-                if cell in self.modules:
-                    if self.modules[cell].direction.get(pin) == "input":
-                        pending.append((path + (name,), cell, self.port_net(cell, pin, bit), inverted))
-                    continue
-                for pattern, input_pin, output_pin, inverts in PASS_CELLS:
-                    if pattern.match(cell) and pin == input_pin:
-                        output = self.pin_net(pins, output_pin, 0, module)
-                        if output is not None:
-                            pending.append((path, module, output, inverted ^ inverts))
+                for next_path, next_module, output, inverts in self.hop(path, module, cell, name, pin, bit, pins) or []:
+                    pending.append((next_path, next_module, output, inverted ^ inverts))
         return enabled
 
     def functional_reach(self, chain, enabled):
@@ -333,19 +331,11 @@ class Design:
                     if pin != "SCD" or path + (name,) not in enabled:
                         found.append(f"{pin} of {show(path + (name,))}")
                     continue
-                if cell in self.modules:
-                    if self.modules[cell].direction.get(pin) == "input":
-                        pending.append((path + (name,), cell, self.port_net(cell, pin, bit)))
-                    continue
-                passes = False
-                for pattern, input_pin, output_pin, inverts in PASS_CELLS:
-                    if pattern.match(cell) and pin == input_pin:
-                        passes = True
-                        output = self.pin_net(pins, output_pin, 0, module)
-                        if output is not None:
-                            pending.append((path, module, output))
-                if not passes:
+                hops = self.hop(path, module, cell, name, pin, bit, pins)
+                if hops is None:
                     found.append(f"{pin} of {show(path + (name,))} ({cell})")
+                for next_path, next_module, output, _ in hops or []:
+                    pending.append((next_path, next_module, output))
         return found
 
     def module_at(self, path):
