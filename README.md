@@ -34,7 +34,7 @@ and have been through `signoff`; the open items are listed below and in
 | `axi_clk` against `core_clk` at the bridge | 0.1 ns | every one of 2,717 register pairs within 0.068 ns (slow) and 0.025 ns (fast) | `make measure-bridge-skew`, `top-r2a` | `COMMIT` |
 | Insertion delay across the levels (pairs across the partition pins) | within 0.5 ns | 0.394 ns (slow), 0.376 ns (fast) | `make measure-level-skew`, `top-r2a` | `COMMIT` |
 | Flat timing across the levels, func | 0 | setup -0.607 ns (slow) and hold -0.056 ns (fast), both inside the partitions | `make measure-flat-timing`, `top-r2a` | `COMMIT` |
-| IR drop, top level (share of 3%) | 1.5% | 0.062% | sign-off `ir`, `top-a1` | `a35ede6` |
+| IR drop, top level (share of 3%) | 1.5% | 0.072% | sign-off `ir`, `top-r2a` | `COMMIT` |
 | Partition setup / hold, func | 0 | -0.607 / -0.062 ns | `sector-eco2`, record `sector-final` | `a7b1361` |
 | Partition slew and capacitance | within limits | 37 and 30 pins over (slow) | `sector-eco2` | `a7b1361` |
 | Partition DRC, LVS, antennas, IR, clocks | clean | pass | `sector-eco2` | `a7b1361` |
