@@ -25,16 +25,16 @@ and have been through `signoff`; the open items are listed below and in
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20 | sign-off `mutants` | `f9ee90c` |
 | Coverage of lines and branches | 90% | passes | sign-off `coverage` | `f9ee90c` |
 | Outline, utilization at RTL freeze | 3.5:1, 52% | die 6,462.72 x 1,844.64 um, 52.03% | record `outline` | `a7b1361` |
-| Plain channels between partitions | at most 30 um | 29.76 um, only the clock branch, its antenna diodes and fill in the central one | `make measure-channels`, `top-r2a` | `COMMIT` |
-| Top global route | 0 overflow | 0, without `-allow_congestion` | `top-r2a`, record `top-closure` | `COMMIT` |
-| Top detailed route, DRC, LVS, antennas | clean | DRC, LVS and antennas pass; the router's last report holds one Metal5 short over a readout macro's edge, which sign-off's routing check, DRC and LVS do not find | sign-off, `top-r2a` | `COMMIT` |
-| Top setup, func, slow corner | 0 | +0.083 ns (-1.452 ns in `top-a1`) | sign-off, `top-r2a` | `COMMIT` |
-| Top hold and removal, both modes | 0 | hold -0.017 ns at `stub_data[12]`, 8 endpoints; removal met | sign-off, `top-r2a` | `COMMIT` |
-| Top slew and capacitance | within limits | no slew pin; 8 readout macro data outputs over 64 fF, up to 74.3 fF | sign-off, `top-r2a` | `COMMIT` |
-| `axi_clk` against `core_clk` at the bridge | 0.1 ns | every one of 2,717 register pairs within 0.068 ns (slow) and 0.025 ns (fast) | `make measure-bridge-skew`, `top-r2a` | `COMMIT` |
-| Insertion delay across the levels (pairs across the partition pins) | within 0.5 ns | 0.394 ns (slow), 0.376 ns (fast) | `make measure-level-skew`, `top-r2a` | `COMMIT` |
-| Flat timing across the levels, func | 0 | setup -0.607 ns (slow) and hold -0.056 ns (fast), both inside the partitions | `make measure-flat-timing`, `top-r2a` | `COMMIT` |
-| IR drop, top level (share of 3%) | 1.5% | 0.072% | sign-off `ir`, `top-r2a` | `COMMIT` |
+| Plain channels between partitions | at most 30 um | 29.76 um, only the clock branch, its antenna diodes and fill in the central one | `make measure-channels`, `top-r2a` | `58ed1f1` |
+| Top global route | 0 overflow | 0, without `-allow_congestion` | `top-r2a`, record `top-closure` | `58ed1f1` |
+| Top detailed route, DRC, LVS, antennas | clean | DRC, LVS and antennas pass; the router's last report holds one Metal5 short over a readout macro's edge, which sign-off's routing check, DRC and LVS do not find | sign-off, `top-r2a` | `58ed1f1` |
+| Top setup, func, slow corner | 0 | +0.083 ns (-1.452 ns in `top-a1`) | sign-off, `top-r2a` | `58ed1f1` |
+| Top hold and removal, both modes | 0 | hold -0.017 ns at `stub_data[12]`, 8 endpoints; removal met | sign-off, `top-r2a` | `58ed1f1` |
+| Top slew and capacitance | within limits | no slew pin; 8 readout macro data outputs over 64 fF, up to 74.3 fF | sign-off, `top-r2a` | `58ed1f1` |
+| `axi_clk` against `core_clk` at the bridge | 0.1 ns | every one of 2,717 register pairs within 0.068 ns (slow) and 0.025 ns (fast) | `make measure-bridge-skew`, `top-r2a` | `58ed1f1` |
+| Insertion delay across the levels (pairs across the partition pins) | within 0.5 ns | 0.394 ns (slow), 0.376 ns (fast) | `make measure-level-skew`, `top-r2a` | `58ed1f1` |
+| Flat timing across the levels, func | 0 | setup -0.607 ns (slow) and hold -0.056 ns (fast), both inside the partitions | `make measure-flat-timing`, `top-r2a` | `58ed1f1` |
+| IR drop, top level (share of 3%) | 1.5% | 0.072% | sign-off `ir`, `top-r2a` | `58ed1f1` |
 | Partition setup / hold, func | 0 | -0.607 / -0.062 ns | `sector-eco2`, record `sector-final` | `a7b1361` |
 | Partition slew and capacitance | within limits | 37 and 30 pins over (slow) | `sector-eco2` | `a7b1361` |
 | Partition DRC, LVS, antennas, IR, clocks | clean | pass | `sector-eco2` | `a7b1361` |
