@@ -380,7 +380,8 @@ it was (50,984 held, 2,625 nets routed again). Whole sign-off (``build/so_sector
      - pass
      - fail: 15 clock pins of one bin-writer slot at 477 ps slew at the typical corner
        (limit 150 ps), behind the leaf buffer ``clkbuf_3_0_0`` of its gated clock, whose
-       5 sinks span 205 by 276 um and whose routed net carries 384 fF
+       5 sinks span 205 by 276 um but whose routed net has 1,882 um of wire (716 um
+       on Metal5), 384 fF: a detour of the router
    * - DRC, LVS, antennas, IR, bench, gatesim, coverage, mutants, equivalence
      - pass
      - pass
