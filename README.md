@@ -10,8 +10,8 @@ readout buffer on two single-port 512x64 macros, 18 SRAM macros in all.
 
 ![Routed spf_top, run top-r2a](runs/spf_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no router violation
-and have been through `signoff`; the open items are listed below and in
+The design is **not signed off**. Both levels are routed to GDS and have been through
+`signoff`, and both pass DRC and LVS; the open items are listed below and in
 `signoff/pending`.
 
 ## Targets and results
