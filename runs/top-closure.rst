@@ -365,7 +365,10 @@ input reaches only the scan input of its chains' first flops, whose SCE follows
 ``scan_en``, held at 0 in func. The func constraints now make these paths false for
 setup, and the chain trace of the scan shift simulation proves the structure on the
 routed netlists: it fails when a scan input reaches any other pin (checked on a partition
-with one flop's data input moved onto ``scan_in[0]``).
+with one flop's data input moved onto ``scan_in[0]``, in ``make scan-shift-selftest``).
+On ``top-r2a`` with ``sector-eco2`` every scan input reaches only scan inputs of the
+47,210 flops whose SCE follows ``scan_en``, and all 20 chains shift (``make
+scan-shift-top``, 821 s).
 
 Sign-off of ``top-r2a`` (``build/so_r2a``, every check but DRC, bench, coverage and
 mutants, which do not depend on the layout):
