@@ -230,7 +230,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # (TOP_LAYOUT). The rounds on top-a1 moved the repairs' neighbours and left
 # setup worse (-1.452 to -3.351 ns, run top-a1f). The stage now holds every
 # untouched cell, and its three rounds on top-r2a were still in detailed
-# routing, in antenna rounds, after 100 minutes.
+# routing, in antenna rounds, after two and a half hours.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco
 TOP_LAYOUT := $(TOP_RESULTS)
 $(eval $(call content_key,eco,$(TOP_KEYS)/final.key flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl flow/scripts/eco_place.tcl \

@@ -445,8 +445,8 @@ ended in signal 8. Three rounds started from ``top-r2a``: hold only (76 hold cel
 nets routed again), the full repair (177 nets) and the full repair with the pin
 buffers (225 nets). Each read +0.04 to +0.11 ns of setup and +0.05 ns of hold on its
 global routes, but the detailed router's antenna rounds took about 4 minutes an
-iteration with several hundred violations left, and after 100 minutes none had
-finished. They are not the result, and the top's hold and capacitance misses stay open.
+iteration with 20 to several hundred violations left, and after two and a half hours
+none had finished. They are not the result, and the top's hold and capacitance misses stay open.
 
 Not done
 --------
