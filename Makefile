@@ -43,7 +43,8 @@ $(eval $(call content_key,floorplan,$(SECTOR_KEYS)/synth.key flow/scripts/tracks
   flow/scripts/scan_replace.tcl flow/scripts/sector_pins.tcl flow/scripts/sector_macros.tcl flow/scripts/sector_pdn.tcl))
 $(eval $(call content_key,global_place,$(SECTOR_KEYS)/floorplan.key flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl flow/scripts/sector_global_place.tcl \
   flow/scripts/placement.tcl flow/spf_sector/layer_rc.tcl))
-$(eval $(call content_key,place,$(SECTOR_KEYS)/global_place.key flow/scripts/placement_report.tcl))
+$(eval $(call content_key,place,$(SECTOR_KEYS)/global_place.key flow/scripts/placement_report.tcl \
+  flow/scripts/sector_pin_buffers.tcl flow/scripts/macro_pin_buffers.tcl))
 $(eval $(call content_key,abstract,$(SECTOR_KEYS)/final.key flow/scripts/sector_abstract.tcl flow/scripts/pin_order.tcl flow/spf_sector/bands.tcl constraints/spf_sector.sdc))
 $(eval $(call content_key,cts,$(SECTOR_KEYS)/place.key flow/scripts/sector_cts.tcl flow/scripts/sector_report.tcl))
 $(eval $(call content_key,global_route,$(SECTOR_KEYS)/cts.key flow/scripts/sector_route_layers.tcl flow/spf_sector/bands.tcl \
@@ -160,7 +161,7 @@ $(eval $(call content_key,global_place,$(TOP_KEYS)/floorplan.key flow/scripts/to
   flow/scripts/top_regions.tcl flow/scripts/top_place.tcl flow/scripts/top_scan_stitch.tcl flow/scripts/top_channels.tcl \
   flow/spf_top/layer_rc.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,place,$(TOP_KEYS)/global_place.key flow/scripts/top_ties.tcl flow/scripts/top_repair.tcl \
-  flow/scripts/placement_report.tcl,$(TOP_KEYS)))
+  flow/scripts/macro_pin_buffers.tcl flow/scripts/placement_report.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,cts,$(TOP_KEYS)/place.key flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl \
   flow/scripts/top_clock_report.tcl $(wildcard $(TOP_VIEWS)/spf_sector_*_latency.txt),$(TOP_KEYS)))
 $(eval $(call content_key,global_route,$(TOP_KEYS)/cts.key flow/scripts/top_global_route.tcl flow/scripts/top_global_route_stage.tcl \
@@ -234,7 +235,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco
 TOP_LAYOUT := $(TOP_RESULTS)
 $(eval $(call content_key,eco,$(TOP_KEYS)/final.key flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl flow/scripts/eco_place.tcl \
-  flow/scripts/top_route_layers.tcl,$(TOP_KEYS)))
+  flow/scripts/macro_pin_buffers.tcl flow/scripts/top_route_layers.tcl,$(TOP_KEYS)))
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_KEYS)/eco.key
 	@echo "top: timing ECO"
 	@mkdir -p $(TOP_ECO_RESULTS)

@@ -25,9 +25,48 @@ foreach gate [$block getInsts] {
   $buffer setPlacementStatus PLACED
   incr moved
 }
+puts "sector_cts: moved $moved gated root buffers beside their gates"
+
+# Move each leaf buffer to its registers
+# The tree builder lays an H-tree over a branch's whole sink region and puts
+# each leaf buffer at a grid point of it. A bin-writer slot's 38 registers
+# span 787 by 393 um, and one leaf buffer sat 342 um from its five sinks:
+# its routed net of 1,882 um gave 477 ps of clock slew at typical, against
+# 150 ps (sign-off of run sector-rc). A leaf buffer further than
+# SECTOR_LEAF_DISTANCE um from the middle of its sinks' box moves there,
+# and its parent net, which has a single load per buffer, takes the length.
+set leaf_limit [expr {round($::env(SECTOR_LEAF_DISTANCE) * [$block getDbUnitsPerMicron])}]
+set leaves 0
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_* [$buffer getName]]} continue
+  set output [$buffer findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} continue
+    set sink [$iterm getInst]
+    if {![[$sink getMaster] isSequential]} {
+      set leaf 0
+      break
+    }
+    set box [$sink getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$leaf || [llength $xs] == 0} continue
+  set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$buffer getLocation] x y
+  if {abs($x - $cx) + abs($y - $cy) <= $leaf_limit} continue
+  $buffer setLocation [expr {$cx - [[$buffer getMaster] getWidth] / 2}] $cy
+  $buffer setPlacementStatus PLACED
+  incr leaves
+}
+puts "sector_cts: moved $leaves leaf buffers to their registers"
 detailed_placement
 estimate_parasitics -placement
-puts "sector_cts: moved $moved gated root buffers beside their gates"
 
 # Count the port budgets from the built tree
 # The SDC times every port from the mean clock arrival at the registers,

@@ -72,7 +72,19 @@ report_worst_slack -min -digits 3
 repair_design -verbose
 
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+
+# Repair hold on the extracted clock wires
+# On the global routes' estimate the hold repair left the queue outputs at
+# -0.017 ns, where sign-off read -0.094 ns (run sector-rc): the clock nets'
+# routed wires set the skew between the queue's gated branch and the
+# register tree. The flow's extraction is read again for every net it
+# holds, and the resizer estimates only the nets that it changes.
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin 0.05 -verbose
+eco_hold_cells 0.05 sg13g2_dlygate4sd1_1 0.07 0.2
+report_worst_slack -min -digits 3
 eco_legalize $recorded
 
 # Strip the wires of every net whose pins changed or moved
@@ -89,7 +101,11 @@ foreach net [$block getNets] {
 }
 puts "sector_eco: $rerouted nets to route again"
 
-global_route -end_incremental
+# The hold repair on the extracted clock wires added cells at the bin
+# writer's slots, and the incremental route of 3,049 nets ended with
+# overflow there (GRT-0116, trial of run sector-rc); the detailed router
+# clears what is left.
+global_route -end_incremental -allow_congestion
 
 # Route and fill again
 detailed_route -verbose 1

@@ -96,7 +96,8 @@ set hold_margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO
 set port_margin [expr {[info exists ::env(TOP_PORT_HOLD_MARGIN)] ? $::env(TOP_PORT_HOLD_MARGIN) : 0.0}]
 source [file join [file dirname [info script]] top_test_hold.tcl]
 puts "top_eco: repairing $scope"
-top_repair_test_hold $hold_margin $port_margin
+set input_margin [expr {[info exists ::env(TOP_INPUT_HOLD_MARGIN)] ? $::env(TOP_INPUT_HOLD_MARGIN) : 0.0}]
+top_repair_test_hold $hold_margin $port_margin $input_margin
 
 set_case_analysis 0 $test_ports
 report_worst_slack -max -digits 3
@@ -104,47 +105,12 @@ unset_case_analysis $test_ports
 report_worst_slack -min -digits 3
 
 # Buffer the readout macros' outputs at their pins
-# The flow's repeaters on the read data sat up to 230 um from the pins, and
-# eight outputs drove up to 74.3 fF against the macro's limit of 64 fF at
-# sign-off, where the global routes had estimated them under the limit (run
-# top-r2a). An output whose farthest load lies more than 100 um away gets a
-# buffer just above its pin. The buffers come after the repairs, which
-# stopped on the database edits (EST-0104), and are timed at sign-off.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set halo [expr {round($::env(TOP_MACRO_HALO) * [$block getDbUnitsPerMicron])}]
-set pin_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} continue
-  set row_y [expr {[[$inst getBBox] yMax] + $halo}]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set far 0
-    foreach load [$net getITerms] {
-      if {$load eq $iterm} continue
-      set other [$load getBBox]
-      set far [expr {max($far, abs(([$other xMin] + [$other xMax]) / 2 - $x) + abs(([$other yMin] + [$other yMax]) / 2 - $row_y))}]
-    }
-    if {$far < 100 * [$block getDbUnitsPerMicron]} continue
-    set buffer [odb::dbInst_create $block $buffer_master readout_pin_buffer_$pin_buffers]
-    set output [odb::dbNet_create $block readout_pin_net_$pin_buffers]
-    foreach load [$net getITerms] {
-      if {$load ne $iterm} {
-        $load disconnect
-        $load connect $output
-      }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation $x $row_y
-    $buffer setPlacementStatus PLACED
-    incr pin_buffers
-  }
-}
+# The flow buffers them at placement; this catches any output whose loads
+# the repairs moved away. The buffers come after the repairs, which stopped
+# on database edits (EST-0104), and are timed at sign-off.
+source [file join [file dirname [info script]] macro_pin_buffers.tcl]
+macro_pin_buffers RM_IHPSG13_1P_* {A_DOUT*} 100 $::env(TOP_MACRO_HALO) readout_eco_buffer
 global_connect
-puts "top_eco: $pin_buffers readout macro outputs buffered at their pins"
 
 # Legalize
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

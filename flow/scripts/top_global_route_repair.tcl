@@ -42,7 +42,7 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   unset_case_analysis $test_ports
   puts "top_global_route_repair: repairing hold with a margin of $::env(HOLD_SLACK_MARGIN) ns"
   source [file join [file dirname [info script]] top_test_hold.tcl]
-  top_repair_test_hold $::env(HOLD_SLACK_MARGIN) $::env(TOP_PORT_HOLD_MARGIN)
+  top_repair_test_hold $::env(HOLD_SLACK_MARGIN) $::env(TOP_PORT_HOLD_MARGIN) $::env(TOP_INPUT_HOLD_MARGIN)
 }
 top_clear_channels
 log_cmd detailed_placement

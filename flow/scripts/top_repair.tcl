@@ -3,6 +3,14 @@
 # Connect the supplies of cells added by port buffering
 global_connect
 
+# Buffer the readout macros' data outputs at their pins
+# The buffers are kept from the repairs' buffer removal.
+source [file join [file dirname [info script]] macro_pin_buffers.tcl]
+if {[macro_pin_buffers RM_IHPSG13_1P_* {A_DOUT*} 100 $::env(TOP_MACRO_HALO) readout_pin_buffer] > 0} {
+  set_dont_touch [get_cells readout_pin_buffer_*]
+}
+global_connect
+
 # Split long wires into repeated segments
 # Nets such as the partitions' scan outputs and the lane bus run up to 6 mm,
 # and repair left single segments of 3 mm there, 2 ns at the slow corner.

@@ -15,11 +15,18 @@ if {[info commands ::at_mean_arrival] eq ""} {
 # func mode, but shift mode times them through the synchronizers' bypass,
 # and their removal at the synchronizers missed by up to 0.43 ns (sign-off
 # of run top-a1). The chains shift with both test ports high.
-proc top_repair_test_hold {hold_margin port_margin} {
+# Paths from the aligner and readout inputs get input_margin more: at the
+# hold margin alone, stub_data[12] to u_distributor.input_data[12] read met
+# after global routing and -0.017 ns at sign-off's fast corner (8 endpoints,
+# run top-r2a), since the input registers' clock arrives 0.37 ns after the
+# mean arrival that the input delays refer to.
+proc top_repair_test_hold {hold_margin port_margin {input_margin 0.0}} {
   set test_ports [get_ports {scan_en test_mode}]
   set margin_ports [get_ports {scan_en test_mode scan_in* core_rst_n axi_rst_n}]
   set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$port_margin}] $margin_ports
-  puts "top_test_hold: hold margin $hold_margin ns, $port_margin ns more from the test and reset ports"
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$input_margin}] \
+    [get_ports {stub_valid* stub_data* stub_window pair_ready}]
+  puts "top_test_hold: hold margin $hold_margin ns, $port_margin ns more from the test and reset ports, $input_margin ns more from the aligner and readout inputs"
   repair_timing -hold -hold_margin $hold_margin -verbose
 
   # Repair shift mode

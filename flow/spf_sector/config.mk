@@ -97,6 +97,9 @@ export LAYER_PARASITICS_FILE = $(SECTOR_FLOW_DIR)/layer_rc.tcl
 # a rough place.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_SCRIPTS)/sector_global_place.tcl
+# The banks' data and address pins get buffers of their own before the
+# placement's repair.
+export PRE_RESIZE_TCL = $(PROJECT_SCRIPTS)/sector_pin_buffers.tcl
 export POST_RESIZE_TCL = $(PROJECT_SCRIPTS)/placement.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -118,6 +121,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SECTOR_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(PROJECT_SCRIPTS)/sector_cts.tcl
 export HOLD_SLACK_MARGIN = 0.04
+# A leaf buffer further than this from the middle of its registers moves
+# there after the tree is built (see the hook).
+export SECTOR_LEAF_DISTANCE = 60
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_SCRIPTS)/sector_route_layers.tcl

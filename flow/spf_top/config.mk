@@ -196,6 +196,10 @@ export DETAILED_ROUTE_END_ITERATION = 32
 # -0.157 ns at sign-off (run top-a1f), so paths from the test and reset
 # ports get 0.2 ns more, after global routing and in the ECO.
 export TOP_PORT_HOLD_MARGIN = 0.2
+# The aligner and readout inputs get 0.1 ns more after global routing and in
+# the ECO: at 0.05 ns, eight stub inputs missed hold by up to 0.017 ns at
+# sign-off (run top-r2a).
+export TOP_INPUT_HOLD_MARGIN = 0.1
 
 # Timing ECO on the routed database (make top-eco, outside the top's result)
 # TOP_ECO_REPAIR = hold repairs hold only.
