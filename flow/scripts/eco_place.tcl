@@ -59,6 +59,7 @@ proc eco_hold_cells {margin delay_cell step_ns setup_per_cell_ns} {
     set setup [get_property $pin slack_max]
     set cells [expr {int(ceil(($margin - $hold) / $step_ns))}]
     if {![string is double -strict $setup] || $setup < $cells * $setup_per_cell_ns} {
+      puts [format "eco_place: %s left, hold %.3f ns, setup %s ns for %d cells" [get_full_name $pin] $hold $setup $cells]
       incr skipped
       continue
     }

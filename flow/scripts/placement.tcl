@@ -1,5 +1,6 @@
 # Supply connections after placement steps
 
 # Connect the supplies of cells added by port buffering and repair
-global_connect
+source [file join [file dirname [info script]] connect_supplies.tcl]
+connect_supplies
 puts "placement: supplies connected"

@@ -27,9 +27,13 @@ set_propagated_clock [all_clocks]
 # Extracting in this session would turn the router's pin-access patches
 # into diagonal segments, on which detailed_route stops with DRT-1010
 # (first ECO run), so the flow's own SPEF of the database is read instead.
+# A second round may read sign-off's extraction of each corner instead
+# (ECO_SPEF_SLOW, ECO_SPEF_FAST).
 set spef [file rootname $::env(ECO_ODB)].spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+set spef_slow [expr {[info exists ::env(ECO_SPEF_SLOW)] ? $::env(ECO_SPEF_SLOW) : $spef}]
+set spef_fast [expr {[info exists ::env(ECO_SPEF_FAST)] ? $::env(ECO_SPEF_FAST) : $spef}]
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -53,6 +57,7 @@ foreach net [$block getNets] {
 # back after the router.
 remove_fillers
 source [file join [file dirname [info script]] eco_place.tcl]
+source [file join [file dirname [info script]] connect_supplies.tcl]
 set recorded [eco_record_cells]
 source [file join [file dirname [info script]] sector_route_layers.tcl]
 global_route -start_incremental
@@ -79,8 +84,8 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 # routed wires set the skew between the queue's gated branch and the
 # register tree. The flow's extraction is read again for every net it
 # holds, and the resizer estimates only the nets that it changes.
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin 0.05 -verbose
 eco_hold_cells 0.05 sg13g2_dlygate4sd1_1 0.07 0.2
@@ -124,7 +129,7 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 }
 
 filler_placement $::env(FILL_CELLS)
-global_connect
+connect_supplies
 check_placement
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

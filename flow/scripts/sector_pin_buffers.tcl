@@ -8,8 +8,9 @@
 # 100 um away gets a buffer at the pin's edge in the bank channel, before the
 # repair sizes the rest of the net.
 source [file join [file dirname [info script]] macro_pin_buffers.tcl]
+source [file join [file dirname [info script]] connect_supplies.tcl]
 set count [macro_pin_buffers RM_IHPSG13_2P_* {B_DOUT* A_DIN* A_ADDR* B_ADDR*} 100 $::env(SECTOR_BANK_HALO) bank_pin_buffer]
 if {$count > 0} {
   set_dont_touch [get_cells bank_pin_buffer_*]
 }
-global_connect
+connect_supplies

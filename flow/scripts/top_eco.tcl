@@ -54,6 +54,7 @@ foreach net [$block getNets] {
 # overflow that the stage handed on, so the incremental routes allow it too.
 remove_fillers
 source [file join [file dirname [info script]] eco_place.tcl]
+source [file join [file dirname [info script]] connect_supplies.tcl]
 set recorded [eco_record_cells]
 source [file join [file dirname [info script]] top_route_layers.tcl]
 # The router takes its routes from the database's guides, so the clock
@@ -110,7 +111,7 @@ report_worst_slack -min -digits 3
 # on database edits (EST-0104), and are timed at sign-off.
 source [file join [file dirname [info script]] macro_pin_buffers.tcl]
 macro_pin_buffers RM_IHPSG13_1P_* {A_DOUT*} 100 $::env(TOP_MACRO_HALO) readout_eco_buffer
-global_connect
+connect_supplies
 
 # Legalize
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -195,7 +196,7 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   incr rounds
 }
 filler_placement $::env(FILL_CELLS)
-global_connect
+connect_supplies
 check_placement
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -6,10 +6,11 @@ global_connect
 # Buffer the readout macros' data outputs at their pins
 # The buffers are kept from the repairs' buffer removal.
 source [file join [file dirname [info script]] macro_pin_buffers.tcl]
+source [file join [file dirname [info script]] connect_supplies.tcl]
 if {[macro_pin_buffers RM_IHPSG13_1P_* {A_DOUT*} 100 $::env(TOP_MACRO_HALO) readout_pin_buffer] > 0} {
   set_dont_touch [get_cells readout_pin_buffer_*]
 }
-global_connect
+connect_supplies
 
 # Split long wires into repeated segments
 # Nets such as the partitions' scan outputs and the lane bus run up to 6 mm,
@@ -38,4 +39,4 @@ source [file join [file dirname [info script]] top_channels.tcl]
 top_clear_channels
 
 # Connect the supplies of the repair buffers
-global_connect
+connect_supplies
