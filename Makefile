@@ -44,9 +44,10 @@ $(eval $(call content_key,floorplan,$(SECTOR_KEYS)/synth.key flow/scripts/tracks
 $(eval $(call content_key,global_place,$(SECTOR_KEYS)/floorplan.key flow/scripts/scan_stitch.tcl flow/scripts/tie_share.tcl flow/scripts/sector_global_place.tcl \
   flow/scripts/placement.tcl flow/spf_sector/layer_rc.tcl))
 $(eval $(call content_key,place,$(SECTOR_KEYS)/global_place.key flow/scripts/placement_report.tcl \
-  flow/scripts/sector_pin_buffers.tcl flow/scripts/macro_pin_buffers.tcl))
+  flow/scripts/sector_pin_buffers.tcl flow/scripts/macro_pin_buffers.tcl flow/scripts/connect_supplies.tcl))
 $(eval $(call content_key,abstract,$(SECTOR_KEYS)/final.key flow/scripts/sector_abstract.tcl flow/scripts/pin_order.tcl flow/spf_sector/bands.tcl constraints/spf_sector.sdc))
-$(eval $(call content_key,cts,$(SECTOR_KEYS)/place.key flow/scripts/sector_cts.tcl flow/scripts/sector_report.tcl))
+$(eval $(call content_key,cts,$(SECTOR_KEYS)/place.key flow/scripts/sector_cts.tcl flow/scripts/clock_sinks.tcl \
+  flow/scripts/sector_report.tcl))
 $(eval $(call content_key,global_route,$(SECTOR_KEYS)/cts.key flow/scripts/sector_route_layers.tcl flow/spf_sector/bands.tcl \
   flow/scripts/sector_route_report.tcl))
 $(eval $(call content_key,route,$(SECTOR_KEYS)/global_route.key))
@@ -100,18 +101,43 @@ $(SECTOR_RESULTS)/6_final.gds: $(SECTOR_RESULTS)/5_route.odb $(SECTOR_KEYS)/fina
 	$(SECTOR_FLOW) do-finish do-gds
 sector-final: $(SECTOR_RESULTS)/6_final.gds
 
-# Timing ECO on the routed database
-# Repair on the extracted wires, then route the touched nets again, in the
-# flow's variant eco, whose final report and GDS are the partition's result.
+# Timing ECO on the routed database, in two rounds
+# The first round repairs slew, capacitance, setup and hold on the flow's
+# own extraction, in the flow's variant eco1. Sign-off's extraction of that
+# database, scaled for each corner, read hold 0.1 ns lower at two scan
+# inputs than the flow's (run sector-pb), so the second round repairs hold
+# on sign-off's extraction of the first round's database, in the variant
+# eco, whose final report and GDS are the partition's result. It repairs
+# hold only: repair_design stopped on a database that an ECO had already
+# changed (RSZ-0074).
+SECTOR_ECO1_RESULTS := $(SECTOR_WORK)/results/$(PLATFORM)/spf_sector/eco1
 SECTOR_ECO_RESULTS := $(SECTOR_WORK)/results/$(PLATFORM)/spf_sector/eco
-$(eval $(call content_key,eco,$(SECTOR_KEYS)/final.key flow/scripts/sector_eco.tcl flow/scripts/eco_place.tcl \
-  flow/scripts/sector_route_layers.tcl))
-$(SECTOR_ECO_RESULTS)/6_final.gds: $(SECTOR_RESULTS)/6_final.gds $(SECTOR_KEYS)/eco.key
-	@echo "sector: timing ECO"
+SECTOR_ECO1_SIGNOFF := $(SECTOR_WORK)/eco1_signoff
+SECTOR_ECO_SCRIPTS := flow/scripts/sector_eco.tcl flow/scripts/eco_place.tcl flow/scripts/clock_sinks.tcl \
+  flow/scripts/connect_supplies.tcl flow/scripts/sector_route_layers.tcl
+$(eval $(call content_key,eco1,$(SECTOR_KEYS)/final.key $(SECTOR_ECO_SCRIPTS)))
+$(eval $(call content_key,eco,$(SECTOR_KEYS)/eco1.key signoff/spf_sector.toml))
+$(SECTOR_ECO1_RESULTS)/6_final.gds: $(SECTOR_RESULTS)/6_final.gds $(SECTOR_KEYS)/eco1.key
+	@echo "sector: timing ECO, first round"
+	@mkdir -p $(SECTOR_ECO1_RESULTS)
+	$(SECTOR_FLOW) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(abspath flow/scripts/sector_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_ODB=$(SECTOR_RESULTS)/6_final.odb
+	cp $(SECTOR_RESULTS)/5_route.sdc $(SECTOR_ECO1_RESULTS)/5_route.sdc
+	$(SECTOR_FLOW) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report do-gds
+$(SECTOR_ECO_RESULTS)/6_final.gds: $(SECTOR_ECO1_RESULTS)/6_final.gds $(SECTOR_KEYS)/eco.key
+	@echo "sector: sign-off's extraction of the first round"
+	signoff run signoff/spf_sector.toml -D layout_results=$(SECTOR_ECO1_RESULTS) --only parasitics \
+	  -j $(NUM_CORES) --out $(SECTOR_ECO1_SIGNOFF)
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  test -s $(SECTOR_ECO1_SIGNOFF)/parasitics/$$corner.spef || \
+	    { echo "sector: no $(SECTOR_ECO1_SIGNOFF)/parasitics/$$corner.spef"; exit 1; }; done
+	@echo "sector: timing ECO, second round"
 	@mkdir -p $(SECTOR_ECO_RESULTS)
 	$(SECTOR_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/sector_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_ODB=$(SECTOR_RESULTS)/6_final.odb
-	cp $(SECTOR_RESULTS)/5_route.sdc $(SECTOR_ECO_RESULTS)/5_route.sdc
+	  ECO_ODB=$(SECTOR_ECO1_RESULTS)/6_final.odb SECTOR_ECO_REPAIR=hold \
+	  ECO_SPEF_SLOW=$(SECTOR_ECO1_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(SECTOR_ECO1_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+	cp $(SECTOR_ECO1_RESULTS)/5_route.sdc $(SECTOR_ECO_RESULTS)/5_route.sdc
 	$(SECTOR_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 sector-eco: $(SECTOR_ECO_RESULTS)/6_final.gds
 
@@ -161,7 +187,7 @@ $(eval $(call content_key,global_place,$(TOP_KEYS)/floorplan.key flow/scripts/to
   flow/scripts/top_regions.tcl flow/scripts/top_place.tcl flow/scripts/top_scan_stitch.tcl flow/scripts/top_channels.tcl \
   flow/spf_top/layer_rc.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,place,$(TOP_KEYS)/global_place.key flow/scripts/top_ties.tcl flow/scripts/top_repair.tcl \
-  flow/scripts/macro_pin_buffers.tcl flow/scripts/placement_report.tcl,$(TOP_KEYS)))
+  flow/scripts/macro_pin_buffers.tcl flow/scripts/connect_supplies.tcl flow/scripts/placement_report.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,cts,$(TOP_KEYS)/place.key flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl \
   flow/scripts/top_clock_report.tcl $(wildcard $(TOP_VIEWS)/spf_sector_*_latency.txt),$(TOP_KEYS)))
 $(eval $(call content_key,global_route,$(TOP_KEYS)/cts.key flow/scripts/top_global_route.tcl flow/scripts/top_global_route_stage.tcl \
@@ -235,7 +261,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco
 TOP_LAYOUT := $(TOP_RESULTS)
 $(eval $(call content_key,eco,$(TOP_KEYS)/final.key flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl flow/scripts/eco_place.tcl \
-  flow/scripts/macro_pin_buffers.tcl flow/scripts/top_route_layers.tcl,$(TOP_KEYS)))
+  flow/scripts/macro_pin_buffers.tcl flow/scripts/connect_supplies.tcl flow/scripts/top_route_layers.tcl,$(TOP_KEYS)))
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_KEYS)/eco.key
 	@echo "top: timing ECO"
 	@mkdir -p $(TOP_ECO_RESULTS)

@@ -390,3 +390,127 @@ The partition's result stays ``sector-eco2`` for now, since ``sector-rc`` fails 
 check outright, and the top of this session was routed on ``sector-eco2``'s views. The
 gated slot clock's leaf and the hold at the queue's outputs come next, then the views
 of ``sector-rc`` and the top on them.
+
+Bank pin buffers and leaf buffers (run ``sector-pb``)
+-----------------------------------------------------
+
+The clock slew miss of ``sector-rc`` was not a detour of the router, as read above. The
+tree builder lays an H-tree over each gated branch's whole sink region, and a bin-writer
+slot's 38 registers span 787 by 393 um (``4_1_cts.log``, CTS-0023). Each leaf buffer
+stands at a grid point of that tree: ``clkbuf_3_0_0`` of ``g_fifo[1].g_slot[2]`` stood at
+y = 895 um while its five registers lie at y = 1,153 to 1,172 um, 342 um from the middle
+of their box, and this was so already in ``4_1_cts.odb``. A query of ``sector-rc``'s
+routed database (each clock net's driver against the middle of its loads' box) found 25
+clock buffers more than 250 um from the loads that they drive.
+
+Run ``sector-pb`` went from ``sector-rc``'s global placement, on 7 threads, with three
+changes:
+
+* The banks' read-data outputs and their write-data and address inputs get a buffer of
+  their own at the pin's edge in the bank channel, before the placement's repair, where
+  the pin's other end lies more than 100 um away (``flow/scripts/sector_pin_buffers.tcl``
+  and ``flow/scripts/macro_pin_buffers.tcl``): 313 buffers, kept from the repairs'
+  buffer removal.
+* After the tree, each leaf buffer further than 60 um (``SECTOR_LEAF_DISTANCE``) from the
+  middle of its registers' box moves there (``flow/scripts/sector_cts.tcl``): 491 of
+  them. The register latency spread after the tree's repair stayed at 0.472 ns slow
+  (0.434 ns in ``sector-rc``).
+* The ECO reads the flow's extraction again before its hold repair, so that hold is
+  repaired on the routed clock wires rather than on the global routes' estimate, and
+  puts delay cells in front of data pins that the repair leaves short, where their setup
+  slack allows (``eco_hold_cells`` in ``flow/scripts/eco_place.tcl``).
+
+.. code-block:: text
+
+   3_4_place_resized.log  macro_pin_buffers: 313 buffers at RM_IHPSG13_2P_* pins B_DOUT* A_DIN* A_ADDR* B_ADDR* with a pin beyond 100 um
+   4_1_cts.log            sector_cts: moved 147 gated root buffers beside their gates
+   4_1_cts.log            sector_cts: moved 491 leaf buffers to their registers
+   5_1_grt_sector.rpt     slow: setup WNS -1.854 TNS -281.879 ns, hold WNS -0.345 TNS -1.259 ns
+                          (sector-rc: setup WNS -3.068 TNS -552.546 ns, hold WNS -0.301 TNS -4.294 ns)
+   6_0_eco.log            eco_place: 4 delay cells of sg13g2_dlygate4sd1_1 at data pins under 0.05 ns of hold, 0 pins left for want of setup slack
+   6_0_eco.log            sector_eco: 2026 nets to route again
+
+Detailed routing took 44 minutes to 0 violations, with one antenna round; the ECO's
+routing converged to 0 violations and 0 antenna violations.
+
+Sign-off of ``sector-pb``'s ECO showed the bank pins closed (no slew or capacitance
+pin over its limit) and setup met (+0.252 ns), with two flaws of this session's own
+making and one hold miss:
+
+* 626 supply pins on no net, in sign-off's grid check: the pin buffers' VDD and VSS.
+  ``global_connect`` skips a cell marked do-not-touch (ODB-0383 in
+  ``3_4_place_resized.log``), and the buffers had been marked before it ran.
+  ``flow/scripts/connect_supplies.tcl`` now releases kept cells for the connection; the
+  placement hooks and both ECO stages use it.
+* Hold -0.061 ns at the fast corner, 2 endpoints (``g_bank[3].u_check/candidate[3]`` to
+  a bin-writer slot's scan input). The ECO had repaired hold to +0.039 ns on the flow's
+  own extraction, which sign-off's scaled extraction reads 0.1 ns lower there.
+
+Two more ECO rounds ran on the routed database, each reading sign-off's extraction of
+the round before for both corners (``ECO_SPEF_SLOW``, ``ECO_SPEF_FAST``) and repairing
+hold only (``SECTOR_ECO_REPAIR = hold``: on a database that an ECO had already changed,
+``repair_design`` stopped with RSZ-0074 on a net whose guides no longer reached all its
+pins):
+
+* ``sector-pb-eco2``: 24 hold buffers, 77 nets routed again. Sign-off then passed slack
+  and the electrical checks, and failed the clock check on one pin:
+  ``u_regs/answer_data[23]`` at 164 ps of clock slew at typical (limit 150 ps). The
+  tree builder had hung that register on a level-7 net beside four leaf buffers, and
+  once the leaf buffers stood at their registers that net spanned 400 um.
+* ``sector-pb-eco3``: registers on a clock net that also drives clock buffers, whose
+  pins span more than 200 um, and that stand more than 120 um from the net's driver,
+  move to the nearest of those buffers with fewer than 8 loads
+  (``flow/scripts/clock_sinks.tcl``, now also run after the tree): 47 registers, 4 hold
+  buffers, 94 nets routed again, 0 violations and 0 antenna violations.
+
+``sector-pb-eco3`` is the partition's result (variant ``eco``), and its views were
+written one corner a session (latency 2.501 ns slow, 1.661 ns typical, 1.194 ns fast).
+
+Whole sign-off of ``sector-pb-eco3`` (``build/signoff/spf_sector``, 5 cores, 1,767 s,
+recorded with ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS spf_sector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=1.2029e+06 wire_length_um=3.5263e+06 power_mw=43.773
+            period_ns=8.333 setup_slack_ns=0.25144 hold_slack_ns=0.0286 timed_endpoints=43714
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``sector-eco2`` (result until now)
+     - ``sector-rc``
+     - ``sector-pb-eco3``
+   * - Setup, slow
+     - -0.607 ns, 86 endpoints
+     - +0.091 ns
+     - +0.251 ns
+   * - Hold, fast, both modes
+     - -0.062 ns, 5 endpoints
+     - -0.094 ns, 35 endpoints
+     - +0.029 ns
+   * - Slew and capacitance, slow
+     - 37 and 30 pins over
+     - 3 and 10 pins over
+     - none over
+   * - Clock slew, typical (limit 150 ps)
+     - pass
+     - 477 ps, 15 pins
+     - pass
+   * - DRC, LVS, antennas, IR, grid, bench, gatesim, coverage, mutants, equivalence
+     - pass
+     - pass
+     - pass
+   * - Cell area (sign-off)
+     - 1,219,010 um2
+     - 1,206,464 um2
+     - 1,202,880 um2
+
+The two mutants that survive are the ones listed before (sign-off's ``mutants`` passes
+with them). The flow's ``make sector-eco`` now runs the ECO as these runs did: a first
+round on the flow's extraction (variant ``eco1``), sign-off's extraction of its database
+(``--only parasitics``, 135 s here), and a second round that repairs hold on it (variant
+``eco``, the result). The hand-run variants differ from that in one respect: in
+``sector-pb`` the registers were moved off the wide branch nets in the third ECO round,
+where the flow now does it after the tree. That flow has not been run whole.

@@ -65,6 +65,8 @@ foreach buffer [$block getInsts] {
   incr leaves
 }
 puts "sector_cts: moved $leaves leaf buffers to their registers"
+source [file join [file dirname [info script]] clock_sinks.tcl]
+rehang_clock_sinks 200 120 8
 detailed_placement
 estimate_parasitics -placement
 

@@ -62,6 +62,10 @@ set recorded [eco_record_cells]
 source [file join [file dirname [info script]] sector_route_layers.tcl]
 global_route -start_incremental
 
+# Move registers off wide branch nets of the clock tree
+source [file join [file dirname [info script]] clock_sinks.tcl]
+rehang_clock_sinks 200 120 8
+
 # Time the repair on the global routes
 # Without this the resizer has no wires for the nets that it changes, and
 # repairs on wire-load models (EST-0027): the first ECO of run sector-r6 put
@@ -74,9 +78,16 @@ report_worst_slack -min -digits 3
 # Repair slew and capacitance on the routed wires
 # Buffers placed before routing can end up driving a detour of the router,
 # up to 0.32 pF on a sg13g2_buf_1 at the bank arbiters (run sector-r4).
-repair_design -verbose
-
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+# With SECTOR_ECO_REPAIR = hold only hold is repaired: on a database that
+# an ECO had already changed, repair_design stopped on a net whose guides
+# no longer reached all its pins (RSZ-0074, second round on sector-pb).
+set scope [expr {[info exists ::env(SECTOR_ECO_REPAIR)] ? $::env(SECTOR_ECO_REPAIR) : "all"}]
+if {$scope eq "all"} {
+  repair_design -verbose
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+} elseif {$scope ne "hold"} {
+  error "sector_eco: SECTOR_ECO_REPAIR must be all or hold, not $scope"
+}
 
 # Repair hold on the extracted clock wires
 # On the global routes' estimate the hold repair left the queue outputs at

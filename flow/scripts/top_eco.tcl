@@ -75,21 +75,41 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# Time the unchanged nets on sign-off's extraction
+# On the global routes' estimate the ECO of run top-t2 saw no hold miss,
+# where sign-off read -0.057 ns at four bridge-to-AXI endpoints and
+# -0.036 ns of setup at one. With ECO_SPEF_SLOW and ECO_SPEF_FAST, each
+# corner reads sign-off's extraction of the routed database, and the
+# resizer estimates only the nets that it changes.
+if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+  puts "top_eco: read $::env(ECO_SPEF_SLOW) and $::env(ECO_SPEF_FAST)"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
 # Repair slew and capacitance, then setup with the test ports at their
 # functional values, then hold with them free, as the tree's stage does
 # With TOP_ECO_REPAIR = hold only hold and removal are repaired. The full
 # repair rebuffered the distributor's nets, and their incremental routes
 # through the busy north strip took setup from -1.452 to -3.351 ns (run
 # top-a1f on top-a1), while the hold cells at the west end route short.
+# With TOP_ECO_REPAIR = timing setup and hold are repaired, without
+# repair_design: run top-t2 passed the electrical checks at sign-off and
+# missed setup at one endpoint and hold at four.
 set test_ports [get_ports {scan_en test_mode}]
 set scope [expr {[info exists ::env(TOP_ECO_REPAIR)] ? $::env(TOP_ECO_REPAIR) : "all"}]
+if {$scope ni {all timing hold}} {
+  error "top_eco: TOP_ECO_REPAIR must be all, timing or hold, not $scope"
+}
 if {$scope eq "all"} {
   repair_design -verbose
+}
+if {$scope in {all timing}} {
   set_case_analysis 0 $test_ports
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
   unset_case_analysis $test_ports
-} elseif {$scope ne "hold"} {
-  error "top_eco: TOP_ECO_REPAIR must be all or hold, not $scope"
 }
 
 # Repair hold, with more margin at the test and reset ports
