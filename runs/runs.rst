@@ -429,3 +429,56 @@ design area (standard cells and macros inside the level's core).
      - 1 (router, a short over a readout macro's edge); DRC clean
      - 554,490 (sign-off cell area)
      - ``top-closure``
+   * - ``sector-pb``
+     - ``spf_sector``
+     - bank pin buffers, leaf buffers at their registers; GDS and the first ECO round;
+       sign-off stopped after its timing checks
+     - +0.252 (sign-off)
+     - 0.0
+     - -0.061 (sign-off, fast)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``sector-closure``
+   * - ``sector-pb-eco2``
+     - ``spf_sector``
+     - second ECO round, hold on sign-off's extraction; sign-off without DRC
+     - met (sign-off)
+     - 0.0
+     - met (sign-off)
+     - not recorded
+     - 0 (router)
+     - not recorded
+     - ``sector-closure``
+   * - ``sector-pb-eco3``
+     - ``spf_sector``
+     - third ECO round, registers off wide clock branches; whole sign-off, SIGNOFF PASS,
+       the partition's result
+     - +0.251 (sign-off)
+     - 0.0
+     - +0.029 (sign-off, fast)
+     - not recorded
+     - 0 (router), DRC clean
+     - 1,202,880 (sign-off cell area)
+     - ``sector-closure``
+   * - ``top-t2``
+     - ``spf_top``
+     - readout pin buffers, input hold margin; GDS, timing preview on the partition's
+       result views; LVS fails there (routed on ``sector-eco2``'s abstract)
+     - -0.036 (sign-off preview)
+     - -0.036
+     - -0.057 (sign-off preview, fast)
+     - 0, without ``-allow_congestion``
+     - 0 (router)
+     - not recorded
+     - ``top-closure``
+   * - ``top-t2f``
+     - ``spf_top``
+     - ECO on sign-off's extraction of ``top-t2``; not finished
+     - +0.208 (ECO's own timing)
+     - not recorded
+     - +0.044 (ECO's own timing)
+     - not recorded
+     - not finished
+     - not recorded
+     - ``top-closure``

@@ -448,13 +448,91 @@ global routes, but the detailed router's antenna rounds took about 4 minutes an
 iteration with 20 to several hundred violations left, and after two and a half hours
 none had finished. They are not the result, and the top's hold and capacitance misses stay open.
 
+Readout pin buffers and input hold margin (runs ``top-t2``, ``top-t2e``, ``top-t2f``)
+---------------------------------------------------------------------------------------
+
+Run ``top-t2`` took the top from global placement of ``top-r2a``'s synthesis and
+floorplan to GDS on 7 threads, with two changes against ``top-r2a``'s misses:
+
+* Each readout macro data output whose farthest load lies more than 100 um away gets a
+  buffer at its pin at placement, before the repair (``flow/scripts/top_repair.tcl``
+  with ``flow/scripts/macro_pin_buffers.tcl``): 28 buffers, kept from the repairs'
+  buffer removal. The ECO stage uses the same procedure.
+* The repair after global routing gives the aligner and readout inputs 0.1 ns of hold
+  margin more (``TOP_INPUT_HOLD_MARGIN``): the input registers' clock arrives 0.37 ns
+  after the mean arrival that the input delays refer to (``stub_data[12]``, sign-off of
+  ``top-r2a``). 77 hold buffers in func mode and 5 in shift mode.
+
+Global routing ended with 0 overflow. Detailed routing reached 0 violations in 23 rounds
+(1 h 14 min); its antenna repair then placed 228 diodes for 144 violations, and the
+router's next pass held 40 violations for three rounds of 13 to 17 minutes each, on one
+thread, before clearing them: 2 h 37 min in all, against 66 minutes for ``top-r2a``.
+The router's last report is empty.
+
+The floorplan came from ``top-r2a``, so the routed top holds the partition's abstract of
+``sector-eco2``, while the flow timed it with ``sector-rc``'s Liberty views. A timing
+preview against the partition's result (``sector-pb-eco3``'s views; ``build/so_top_t2_pre``,
+``--only slack,electrical,levels,clocks,grid``) and a whole sign-off that was stopped
+after 30 minutes, before DRC (``build/so_top_t2``), read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``top-r2a``
+     - ``top-t2``
+   * - Readout macro data outputs over 64 fF
+     - 8, up to 74.3 fF
+     - none; no slew, capacitance or fanout pin over
+   * - Hold at the stub inputs, fast
+     - -0.017 ns, 8 endpoints
+     - met
+   * - Setup, slow
+     - +0.083 ns
+     - -0.036 ns, 1 endpoint (``u_readout.u_input.skid_valid`` to a merger buffer's
+       ``out_data[36]``)
+   * - Hold, fast, both modes
+     - -0.017 ns
+     - -0.057 ns, 4 endpoints, ``u_bridge.access_rdata`` to ``u_axi.s_axi_rdata``: the
+       ``axi_clk`` register's clock arrives 0.255 ns after the ``core_clk`` register's,
+       on top of 0.25 ns of inter-clock uncertainty
+   * - Clocks, grid
+     - pass
+     - pass (the readout pin buffers' supplies connected by
+       ``flow/scripts/connect_supplies.tcl`` on the written database)
+   * - LVS, macros
+     - pass
+     - fail: 26 top wires touch the partition's inner Metal4 at its edge, and the
+       partition's LEF differs from the one the layout was made with on Metal4 and
+       Metal5
+
+The last row is the finding that decides the next step. The partition's abstract gives
+its routed Metal4 and Metal5 shapes as obstructions, and the top routes over the
+partitions on those layers where the abstract leaves room. A partition that is routed
+again changes those shapes, so the top must be built from its floorplan on the
+partition's final views; routing the top on one partition and signing it off with
+another is not valid. The flow's keys already rebuild the top from its floorplan when
+the views change.
+
+Two ECO rounds ran on ``top-t2`` with the partition's result views, setup and hold
+only (``TOP_ECO_REPAIR = timing``):
+
+* ``top-t2e`` timed on the global routes' estimate: it saw no hold miss (worst hold
+  +0.050 ns), resized one cell, buffered two readout outputs and routed 7 nets again in
+  minutes. It left the misses that sign-off reads.
+* ``top-t2f`` read sign-off's extraction of ``top-t2`` for both corners
+  (``ECO_SPEF_SLOW``, ``ECO_SPEF_FAST``): it then read -0.057 ns of hold as sign-off
+  does, inserted 14 hold buffers and read +0.208 ns of setup and +0.044 ns of hold
+  after its repair, and routed 75 nets again. Its first routing pass reached 0
+  violations; its antenna round (8 violations) was still in the router's slow rounds
+  at 20 violations when this record was written.
+
 Not done
 --------
 
-* Hold at eight stub inputs (-0.017 ns) and the readout macros' data outputs (up to
-  74.3 fF): the ECO rounds above, finished, or the pin buffers put in before routing.
-* The partition's hold, bank pins and the clock slew of run ``sector-rc``, then the top
-  routed on its views (record ``sector-closure``).
+* The top built from its floorplan on the views of ``sector-pb-eco3``, the partition's
+  signed-off result, then its ECO on sign-off's extraction and its sign-off. The top's
+  result stays ``top-r2a`` until then.
 * The Liberty views against sign-off (record ``handoff-views``).
 * One mutant survives in the seed projector's early-take rule, which the
   specification does not state as a figure; sign-off's mutants check passes with it.
