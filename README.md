@@ -10,9 +10,11 @@ readout buffer on two single-port 512x64 macros, 18 SRAM macros in all.
 
 ![Routed spf_top, run top-r2a](runs/spf_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have been through
-`signoff`, and both pass DRC and LVS; the open items are listed below and in
-`signoff/pending`.
+The design is **not signed off**. The partition `spf_sector` is: run `sector-pb-eco3`
+gives `SIGNOFF PASS`. The top is routed to GDS and passes DRC and LVS in run `top-r2a`,
+but that run holds an earlier abstract of the partition and misses hold and one
+electrical limit; it must be built again on the signed-off partition. The open items
+are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,9 +37,10 @@ The design is **not signed off**. Both levels are routed to GDS and have been th
 | Insertion delay across the levels (pairs across the partition pins) | within 0.5 ns | 0.394 ns (slow), 0.376 ns (fast) | `make measure-level-skew`, `top-r2a` | `58ed1f1` |
 | Flat timing across the levels, func | 0 | setup -0.607 ns (slow) and hold -0.056 ns (fast), both inside the partitions | `make measure-flat-timing`, `top-r2a` | `58ed1f1` |
 | IR drop, top level (share of 3%) | 1.5% | 0.072% | sign-off `ir`, `top-r2a` | `58ed1f1` |
-| Partition setup / hold, func | 0 | -0.607 / -0.062 ns | `sector-eco2`, record `sector-final` | `a7b1361` |
-| Partition slew and capacitance | within limits | 37 and 30 pins over (slow) | `sector-eco2` | `a7b1361` |
-| Partition DRC, LVS, antennas, IR, clocks | clean | pass | `sector-eco2` | `a7b1361` |
+| Partition sign-off | `SIGNOFF PASS` | pass, 29 checks | sign-off, `sector-pb-eco3`, record `sector-closure` | `68c7f05` |
+| Partition setup / hold, func and shift | 0 | +0.251 / +0.029 ns | sign-off, `sector-pb-eco3` | `68c7f05` |
+| Partition slew, capacitance and clock slew | within limits | none over | sign-off, `sector-pb-eco3` | `68c7f05` |
+| Partition DRC, LVS, antennas, IR, clocks | clean | pass | sign-off, `sector-pb-eco3` | `68c7f05` |
 
 The latency and workload figures are measured by the testbench at the ports: the
 bench counts cycles from the stub and window inputs to the pair outputs. The lookup
@@ -47,7 +50,8 @@ inside the design.
 
 ## Status
 
-Closed: specification, interface, design review (with the review of the register
+Closed: the partition `spf_sector` (`SIGNOFF PASS`, run `sector-pb-eco3`),
+specification, interface, design review (with the review of the register
 bridge's move, rows R13 to R16), rebank record, reference model, RTL, testbench,
 mutants and coverage, constraints by mode, outline, scan shift through all chains, the
 top's global route without overflow, the top's setup, removal and slew, its channels,
@@ -57,19 +61,19 @@ their wires with values fitted to sign-off's extraction (record `parasitics`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top hold at eight stub inputs (-0.017 ns) and capacitance at eight readout macro data
-  outputs (up to 74.3 fF), in run `top-r2a` (record `top-closure`). The ECO stage
-  (`make top-eco`) now holds untouched cells in place, buffers the macro outputs at
-  their pins and repairs hold, but its rounds on `top-r2a` were still in detailed
-  routing at the end of the session, so the top's result is its routed database
-  without the ECO.
-- The partition: its result `sector-eco2` misses setup on the engines' request and
-  grant loop and has slew and capacitance at the bank pins. Run `sector-rc`, with the
-  fitted wire values, meets setup (+0.091 ns) but misses hold at the queue's outputs
-  (-0.094 ns) and the clock slew limit at one bin-writer slot, so it is not yet the
-  result (record `sector-closure`).
-- Flat timing, which shows the partition's own misses, and the Liberty views against
-  sign-off (record `handoff-views`).
+- The top, built again from its floorplan on the views of `sector-pb-eco3`. A partition
+  routed again changes the Metal4 and Metal5 shapes that its abstract gives as
+  obstructions, and the top routes over the partitions on those layers, so a top routed
+  on an earlier abstract fails LVS against the new partition (run `top-t2`, record
+  `top-closure`). Run `top-t2` closed the readout macros' capacitance with a buffer at
+  each far-loaded output and the stub inputs' hold with more input margin, and missed
+  hold by 0.057 ns at four bridge-to-AXI endpoints and setup by 0.036 ns at one; an ECO
+  on sign-off's extraction (`top-t2f`) repaired both on its own timing, but its routing
+  had not finished.
+- The top's result until then is `top-r2a`: hold -0.017 ns at eight stub inputs and
+  eight readout macro data outputs up to 74.3 fF.
+- Flat timing, which has not been run on the signed-off partition, and the Liberty
+  views against sign-off (record `handoff-views`).
 
 ## Layout of the repository
 
