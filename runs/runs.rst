@@ -474,11 +474,12 @@ design area (standard cells and macros inside the level's core).
      - ``top-closure``
    * - ``top-t2f``
      - ``spf_top``
-     - ECO on sign-off's extraction of ``top-t2``; not finished
-     - +0.208 (ECO's own timing)
+     - ECO on sign-off's extraction of ``top-t2``; GDS, sign-off preview on the
+       partition's result views
+     - +0.213 (sign-off preview)
+     - 0.0
+     - -0.045 (sign-off preview, fast)
      - not recorded
-     - +0.044 (ECO's own timing)
-     - not recorded
-     - not finished
+     - 0 (router)
      - not recorded
      - ``top-closure``

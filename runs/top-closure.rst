@@ -523,9 +523,16 @@ only (``TOP_ECO_REPAIR = timing``):
 * ``top-t2f`` read sign-off's extraction of ``top-t2`` for both corners
   (``ECO_SPEF_SLOW``, ``ECO_SPEF_FAST``): it then read -0.057 ns of hold as sign-off
   does, inserted 14 hold buffers and read +0.208 ns of setup and +0.044 ns of hold
-  after its repair, and routed 75 nets again. Its first routing pass reached 0
-  violations; its antenna round (8 violations) was still in the router's slow rounds
-  at 20 violations when this record was written.
+  after its repair, and routed 75 nets again: 0 violations after its antenna round
+  (8 violations, whose pass again held 20 violations for several slow rounds), 0
+  antenna violations, 29 minutes in all. A preview of its sign-off with the partition's
+  result views (``build/so_top_t2f_pre``, ``--only
+  slack,electrical,clocks,grid,antenna,routing``) read setup +0.213 ns and the
+  bridge-to-AXI hold met, but hold -0.045 ns at two other endpoints
+  (``u_axi.access_addr[3]`` to a register of the bridge), which the ECO had read at
+  +0.044 ns or more on its own timing; clocks, grid, antennas and routing pass, with no
+  electrical pin over. As in the partition, one ECO round on sign-off's extraction
+  leaves a few endpoints that the next round's extraction shows.
 
 Not done
 --------

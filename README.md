@@ -68,8 +68,8 @@ Open, each in `signoff/pending` with its figure and cause:
   `top-closure`). Run `top-t2` closed the readout macros' capacitance with a buffer at
   each far-loaded output and the stub inputs' hold with more input margin, and missed
   hold by 0.057 ns at four bridge-to-AXI endpoints and setup by 0.036 ns at one; an ECO
-  on sign-off's extraction (`top-t2f`) repaired both on its own timing, but its routing
-  had not finished.
+  on sign-off's extraction (`top-t2f`) repaired both and left hold -0.045 ns at two
+  other endpoints.
 - The top's result until then is `top-r2a`: hold -0.017 ns at eight stub inputs and
   eight readout macro data outputs up to 74.3 fF.
 - Flat timing, which has not been run on the signed-off partition, and the Liberty
