@@ -251,24 +251,43 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_KEYS)/final.key
 	$(TOP_FLOW) do-finish do-gds
 top-final: $(TOP_RESULTS)/6_final.gds
 
-# Timing ECO on the routed database
-# The stage repairs on the routed database and routes the touched nets
-# again, in the flow's variant eco. It is not part of the top's result
-# (TOP_LAYOUT). The rounds on top-a1 moved the repairs' neighbours and left
-# setup worse (-1.452 to -3.351 ns, run top-a1f). The stage now holds every
-# untouched cell, and its three rounds on top-r2a were still in detailed
-# routing, in antenna rounds, after two and a half hours.
+# Timing ECO on the routed database, in two rounds
+# Each round repairs on sign-off's extraction of the database before it and
+# routes the touched nets again, holding every untouched cell. On the global
+# routes' estimate the ECO saw none of the hold misses that sign-off read
+# (run top-t2e); on sign-off's extraction it repaired setup and those misses,
+# and the next extraction showed two more (run top-t2f). The first round
+# repairs setup and hold (variant eco1), the second hold (variant eco, the
+# top's result).
+TOP_ECO1_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco1
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco
-TOP_LAYOUT := $(TOP_RESULTS)
-$(eval $(call content_key,eco,$(TOP_KEYS)/final.key flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl flow/scripts/eco_place.tcl \
-  flow/scripts/macro_pin_buffers.tcl flow/scripts/connect_supplies.tcl flow/scripts/top_route_layers.tcl,$(TOP_KEYS)))
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_KEYS)/eco.key
-	@echo "top: timing ECO"
-	@mkdir -p $(TOP_ECO_RESULTS)
-	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt
-	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+TOP_LAYOUT := $(TOP_ECO_RESULTS)
+TOP_ECO_SCRIPTS := flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl flow/scripts/eco_place.tcl \
+  flow/scripts/macro_pin_buffers.tcl flow/scripts/connect_supplies.tcl flow/scripts/top_route_layers.tcl
+$(eval $(call content_key,eco1,$(TOP_KEYS)/final.key $(TOP_ECO_SCRIPTS) signoff/spf_top.toml,$(TOP_KEYS)))
+$(eval $(call content_key,eco,$(TOP_KEYS)/eco1.key,$(TOP_KEYS)))
+
+# top_eco_round VARIANT FROM_RESULTS FROM_REPORTS REPAIR
+define top_eco_round
+	@echo "top: sign-off's extraction of $(2)"
+	signoff run signoff/spf_top.toml -D top_results=$(2) -D sector_views=$(TOP_VIEWS) --only parasitics \
+	  -j $(NUM_CORES) --out $(TOP_WORK)/$(1)_extraction
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  test -s $(TOP_WORK)/$(1)_extraction/parasitics/$$corner.spef || \
+	    { echo "top: no $(TOP_WORK)/$(1)_extraction/parasitics/$$corner.spef"; exit 1; }; done
+	@echo "top: timing ECO, variant $(1)"
+	@mkdir -p $(TOP_WORK)/results/$(PLATFORM)/spf_top/$(1)
+	$(TOP_FLOW) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_ODB=$(2)/6_final.odb ECO_DRC_REPORT=$(3)/5_route_drc.rpt TOP_ECO_REPAIR=$(4) \
+	  ECO_SPEF_SLOW=$(TOP_WORK)/$(1)_extraction/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(TOP_WORK)/$(1)_extraction/parasitics/fast_1p32V_m40C.spef
+	cp $(2)/5_route.sdc $(2)/1_2_yosys.v $(2)/1_2_yosys.sdc $(TOP_WORK)/results/$(PLATFORM)/spf_top/$(1)/
+	$(TOP_FLOW) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
+endef
+$(TOP_ECO1_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_KEYS)/eco1.key
+	$(call top_eco_round,eco1,$(TOP_RESULTS),$(TOP_REPORTS),timing)
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO1_RESULTS)/6_final.gds $(TOP_KEYS)/eco.key
+	$(call top_eco_round,eco,$(TOP_ECO1_RESULTS),$(TOP_WORK)/reports/$(PLATFORM)/spf_top/eco1,hold)
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 # Timing at placement, one corner a session

@@ -5,7 +5,7 @@
 # The LEF and pin order come from one session and each corner's Liberty from
 # a session of its own. The partition's views are part of the key, so they
 # come first.
-$(eval $(call content_key,abstract,$(TOP_KEYS)/final.key flow/scripts/top_abstract.tcl flow/scripts/pin_order.tcl constraints/spf_top.sdc \
+$(eval $(call content_key,abstract,$(TOP_KEYS)/eco.key flow/scripts/top_abstract.tcl flow/scripts/pin_order.tcl constraints/spf_top.sdc \
   $(SECTOR_VIEWS) $(TOP_VIEWS)/spf_sector_typ.lib,$(TOP_KEYS)))
 $(TOP_KEYS)/abstract.key: $(TOP_VIEWS)/spf_sector.lef
 

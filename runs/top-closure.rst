@@ -534,6 +534,13 @@ only (``TOP_ECO_REPAIR = timing``):
   electrical pin over. As in the partition, one ECO round on sign-off's extraction
   leaves a few endpoints that the next round's extraction shows.
 
+``make top-eco`` now runs the top's ECO as the partition's: a round that repairs setup
+and hold on sign-off's extraction of the routed top (variant ``eco1``), then a round
+that repairs hold on sign-off's extraction of ``eco1`` (variant ``eco``), which is the
+top's result (``TOP_LAYOUT``, and ``top_results`` in ``signoff/spf_top.toml``); the
+abstracts, the hand-off and the own measures read it. The two rounds have not been run
+through make.
+
 Not done
 --------
 
