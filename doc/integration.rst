@@ -10,7 +10,10 @@ macros, so its views are built from the partition's abstract.
 The block is not signed off. The figures below come from the top's routed database of
 run ``top-t1`` and the partition's of run ``sector-eco2``, with sign-off's runs on those
 databases. Each table names its run, and the tables are refreshed when the block closes.
-Figures that rest on the partition's abstract are estimates, and the tables say so.
+Figures that rest on the partition's abstract are estimates, and the tables say so. The
+partition has since been signed off in run ``sector-pb-eco3``, and the top is to be
+built again on that partition's views; until then the partition figures below are
+those of the earlier partition.
 
 Placement and pins
 ------------------
