@@ -483,3 +483,14 @@ design area (standard cells and macros inside the level's core).
      - 0 (router)
      - not recorded
      - ``top-closure``
+   * - ``top-t3``
+     - ``spf_top``
+     - database and floorplan on ``sector-pb-eco3``'s views; detailed routing, stopped
+       at round 26 with 5 violations at the end of the session
+     - -0.202 (global route, test ports free)
+     - -0.202
+     - -0.528 (global route, fast, test ports free)
+     - 0, without ``-allow_congestion``
+     - not finished
+     - not recorded
+     - ``top-closure``

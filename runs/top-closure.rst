@@ -541,12 +541,27 @@ top's result (``TOP_LAYOUT``, and ``top_results`` in ``signoff/spf_top.toml``); 
 abstracts, the hand-off and the own measures read it. The two rounds have not been run
 through make.
 
+The top on the signed-off partition (run ``top-t3``)
+----------------------------------------------------
+
+Run ``top-t3`` started from ``top-r2a``'s synthesis netlist, with the database built
+again on ``sector-pb-eco3``'s views (``do-1_synth``, then the floorplan: the partition's
+master now carries 8,831 Metal4 obstruction shapes, against 9,760 from ``sector-eco2``),
+on 8 threads, with this session's flow. Placement put 28 buffers at the readout
+outputs and its repair took setup from -0.357 to +0.054 ns. Global routing ended with
+0 overflow (14.35% of the resources), and its repair inserted 90 hold buffers in func
+mode and 5 in shift mode; the routed stage's report read setup -0.202 ns at the slow
+corner with the test ports free. Detailed routing started at 20:07 and was at its 26th
+round with 5 violations at 21:19; the run was stopped there at the end of the session,
+so it has no sign-off.
+
 Not done
 --------
 
 * The top built from its floorplan on the views of ``sector-pb-eco3``, the partition's
-  signed-off result, then its ECO on sign-off's extraction and its sign-off. The top's
-  result stays ``top-r2a`` until then.
+  signed-off result, to GDS (``top-t3`` reached detailed routing), then its two ECO
+  rounds on sign-off's extraction and its sign-off. The top's result stays ``top-r2a``
+  until then.
 * The Liberty views against sign-off (record ``handoff-views``).
 * One mutant survives in the seed projector's early-take rule, which the
   specification does not state as a figure; sign-off's mutants check passes with it.
