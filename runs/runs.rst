@@ -485,8 +485,9 @@ design area (standard cells and macros inside the level's core).
      - ``top-closure``
    * - ``top-t3``
      - ``spf_top``
-     - database and floorplan on ``sector-pb-eco3``'s views; detailed routing, stopped
-       at round 26 with 5 violations at the end of the session
+     - database and floorplan on ``sector-pb-eco3``'s views; detailed routing (first
+       pass 1 violation after 32 rounds), stopped in the antenna pass at the end of the
+       session
      - -0.202 (global route, test ports free)
      - -0.202
      - -0.528 (global route, fast, test ports free)

@@ -551,9 +551,10 @@ on 8 threads, with this session's flow. Placement put 28 buffers at the readout
 outputs and its repair took setup from -0.357 to +0.054 ns. Global routing ended with
 0 overflow (14.35% of the resources), and its repair inserted 90 hold buffers in func
 mode and 5 in shift mode; the routed stage's report read setup -0.202 ns at the slow
-corner with the test ports free. Detailed routing started at 20:07 and was at its 26th
-round with 5 violations at 21:19; the run was stopped there at the end of the session,
-so it has no sign-off.
+corner with the test ports free. Detailed routing's first pass ran its 32 rounds in 1 h 21 min on
+8 threads and ended with 1 violation; the antenna check then found 142 violations and
+placed 257 diodes, and the run was stopped in the router's pass after them at the end of
+the session, so it has no sign-off.
 
 Not done
 --------
