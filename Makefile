@@ -114,7 +114,8 @@ SECTOR_ECO1_RESULTS := $(SECTOR_WORK)/results/$(PLATFORM)/spf_sector/eco1
 SECTOR_ECO_RESULTS := $(SECTOR_WORK)/results/$(PLATFORM)/spf_sector/eco
 SECTOR_ECO1_SIGNOFF := $(SECTOR_WORK)/eco1_signoff
 SECTOR_ECO_SCRIPTS := flow/scripts/sector_eco.tcl flow/scripts/eco_place.tcl flow/scripts/clock_sinks.tcl \
-  flow/scripts/connect_supplies.tcl flow/scripts/sector_route_layers.tcl
+  flow/scripts/connect_supplies.tcl flow/scripts/sector_route_layers.tcl \
+  flow/scripts/kept_buffers.tcl
 $(eval $(call content_key,eco1,$(SECTOR_KEYS)/final.key $(SECTOR_ECO_SCRIPTS)))
 $(eval $(call content_key,eco,$(SECTOR_KEYS)/eco1.key signoff/spf_sector.toml))
 $(SECTOR_ECO1_RESULTS)/6_final.gds: $(SECTOR_RESULTS)/6_final.gds $(SECTOR_KEYS)/eco1.key
@@ -263,7 +264,8 @@ TOP_ECO1_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco1
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco
 TOP_LAYOUT := $(TOP_ECO_RESULTS)
 TOP_ECO_SCRIPTS := flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl flow/scripts/eco_place.tcl \
-  flow/scripts/macro_pin_buffers.tcl flow/scripts/connect_supplies.tcl flow/scripts/top_route_layers.tcl
+  flow/scripts/macro_pin_buffers.tcl flow/scripts/connect_supplies.tcl flow/scripts/top_route_layers.tcl \
+  flow/scripts/kept_buffers.tcl
 $(eval $(call content_key,eco1,$(TOP_KEYS)/final.key $(TOP_ECO_SCRIPTS) signoff/spf_top.toml,$(TOP_KEYS)))
 $(eval $(call content_key,eco,$(TOP_KEYS)/eco1.key,$(TOP_KEYS)))
 

@@ -82,6 +82,8 @@ report_worst_slack -min -digits 3
 # an ECO had already changed, repair_design stopped on a net whose guides
 # no longer reached all its pins (RSZ-0074, second round on sector-pb).
 set scope [expr {[info exists ::env(SECTOR_ECO_REPAIR)] ? $::env(SECTOR_ECO_REPAIR) : "all"}]
+source [file join [file dirname [info script]] kept_buffers.tcl]
+set stubs [free_pin_buffers bank_pin_buffer_*]
 if {$scope eq "all"} {
   repair_design -verbose
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
@@ -101,6 +103,7 @@ report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin 0.05 -verbose
 eco_hold_cells 0.05 sg13g2_dlygate4sd1_1 0.07 0.2
 report_worst_slack -min -digits 3
+keep_pin_buffers bank_pin_buffer_* $stubs
 eco_legalize $recorded
 
 # Strip the wires of every net whose pins changed or moved

@@ -103,6 +103,8 @@ set scope [expr {[info exists ::env(TOP_ECO_REPAIR)] ? $::env(TOP_ECO_REPAIR) : 
 if {$scope ni {all timing hold}} {
   error "top_eco: TOP_ECO_REPAIR must be all, timing or hold, not $scope"
 }
+source [file join [file dirname [info script]] kept_buffers.tcl]
+set stubs [free_pin_buffers readout_pin_buffer_*]
 if {$scope eq "all"} {
   repair_design -verbose
 }
@@ -119,6 +121,7 @@ source [file join [file dirname [info script]] top_test_hold.tcl]
 puts "top_eco: repairing $scope"
 set input_margin [expr {[info exists ::env(TOP_INPUT_HOLD_MARGIN)] ? $::env(TOP_INPUT_HOLD_MARGIN) : 0.0}]
 top_repair_test_hold $hold_margin $port_margin $input_margin
+keep_pin_buffers readout_pin_buffer_* $stubs
 
 set_case_analysis 0 $test_ports
 report_worst_slack -max -digits 3
