@@ -514,3 +514,62 @@ round on the flow's extraction (variant ``eco1``), sign-off's extraction of its 
 ``eco``, the result). The hand-run variants differ from that in one respect: in
 ``sector-pb`` the registers were moved off the wide branch nets in the third ECO round,
 where the flow now does it after the tree. That flow has not been run whole.
+
+The partition from make (run ``sector-make``)
+---------------------------------------------
+
+``make sector-eco sector-abstract NUM_CORES=4`` ran in a clean checkout with an empty
+build folder, from synthesis to the views. Its first attempt stopped in the first ECO
+round:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'bank_pin_buffer_312/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net29284
+   Error: sector_eco.tcl, 90 RSZ-3006
+
+``repair_design`` buffered the net that drives a bank pin buffer, and the buffer is kept
+(``dont_touch``) so that no repair removes it or moves it off its pin. The hand-run ECOs
+of ``sector-pb`` did not meet that net. The ECOs now free the kept buffers while they
+repair and keep the stub net between each buffer and its macro pin instead
+(``flow/scripts/kept_buffers.tcl``; 313 buffers in the partition, 28 at the top's
+readout), so that a repair may size a buffer and buffer the net on its far side but
+neither split the stub nor remove the buffer; the buffers are kept again before
+legalization.
+
+The run went on from its routed database (the content keys of the earlier stages were
+unchanged): the first ECO round read setup -1.533 ns and hold -0.382 ns on the flow's
+extraction (test ports free), repaired slew, setup and hold and routed 2,009 nets again;
+sign-off's extraction of it read +0.079 ns and -0.004 ns, and the second round repaired
+hold and routed 86 nets again. The flow took 86 minutes to the routed database and 1 h 7
+min for the ECO rounds and views, on 4 threads.
+
+Its whole sign-off (``signoff run signoff/spf_sector.toml -j 3`` in that checkout, 4,000
+s) gave ``SIGNOFF PASS`` with 29 checks passed, the ``record`` check among them without
+``--record`` (its figures are within the recorded ones' tolerance):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``sector-pb-eco3`` (recorded)
+     - ``sector-make``
+   * - Setup, func, slow
+     - +0.251 ns
+     - +0.201 ns
+   * - Hold, fast, both modes
+     - +0.029 ns
+     - +0.046 ns
+   * - Cell area (sign-off)
+     - 1,202,880 um2
+     - 1,202,532 um2
+   * - Power
+     - 43.77 mW
+     - 43.80 mW
+   * - DRC, LVS, antennas, IR, grid, electrical, clocks, bench, gatesim, coverage, mutants
+     - pass
+     - pass
+
+So the partition closes from a clean checkout through the flow's two ECO rounds, which
+the hand-run ``sector-pb-eco3`` needed three for. The top of this session
+(``top-t3h``) was built on ``sector-pb-eco3``'s views, not on these.
