@@ -7,13 +7,14 @@ readout on its south edge, and is configured over AXI4-Lite from its west edge. 
 block holds four copies of the hardened partition ``spf_sector`` and two readout
 macros, so its views are built from the partition's abstract.
 
-The block is not signed off. The figures below come from the top's routed database of
-run ``top-t1`` and the partition's of run ``sector-eco2``, with sign-off's runs on those
-databases. Each table names its run, and the tables are refreshed when the block closes.
-Figures that rest on the partition's abstract are estimates, and the tables say so. The
-partition has since been signed off in run ``sector-pb-eco3``, and the top is to be
-built again on that partition's views; until then the partition figures below are
-those of the earlier partition.
+The figures below come from the top's routed database of run ``top-t1`` and the
+partition's of run ``sector-eco2``, with sign-off's runs on those databases. Each table
+names its run. Figures that rest on the partition's abstract are estimates, and the
+tables say so. The partition has since been signed off in run ``sector-pb-eco3`` and
+the top, built on that partition's views, passes every check of its sign-off that ended
+in run ``top-t3h`` (record ``top-closure``; its DRC had not finished);
+the tables are to be refreshed from the release run, and until then they give the
+earlier runs' figures.
 
 Placement and pins
 ------------------

@@ -485,13 +485,34 @@ design area (standard cells and macros inside the level's core).
      - ``top-closure``
    * - ``top-t3``
      - ``spf_top``
-     - database and floorplan on ``sector-pb-eco3``'s views; detailed routing (first
-       pass 1 violation after 32 rounds), stopped in the antenna pass at the end of the
-       session
-     - -0.202 (global route, test ports free)
-     - -0.202
-     - -0.528 (global route, fast, test ports free)
+     - database and floorplan on ``sector-pb-eco3``'s views; GDS (detailed routing
+       2 h 59 min on 8 threads, three antenna rounds); sign-off preview
+     - +0.122 (sign-off preview)
+     - 0.0
+     - -0.013 (sign-off preview, fast, 3 endpoints)
      - 0, without ``-allow_congestion``
-     - not finished
+     - 2 shorts (router), sign-off's routing check passes
      - not recorded
      - ``top-closure``
+   * - ``top-t3h``
+     - ``spf_top``
+     - hold ECO on sign-off's extraction of ``top-t3``; whole sign-off up to DRC, which
+       had not ended at the session's close; the top's result (variant ``eco``)
+     - +0.122 (sign-off)
+     - 0.0
+     - +0.048 (sign-off, fast)
+     - not recorded
+     - 0 (router)
+     - see ``top-closure``
+     - ``top-closure``
+   * - ``sector-make``
+     - ``spf_sector``
+     - ``make sector-eco sector-abstract`` from a clean checkout, 4 threads; whole
+       sign-off, SIGNOFF PASS
+     - +0.201 (sign-off)
+     - 0.0
+     - +0.046 (sign-off, fast)
+     - not recorded
+     - 0 (router), DRC clean
+     - 1,202,532 (sign-off cell area)
+     - ``sector-closure``

@@ -553,16 +553,112 @@ outputs and its repair took setup from -0.357 to +0.054 ns. Global routing ended
 mode and 5 in shift mode; the routed stage's report read setup -0.202 ns at the slow
 corner with the test ports free. Detailed routing's first pass ran its 32 rounds in 1 h 21 min on
 8 threads and ended with 1 violation; the antenna check then found 142 violations and
-placed 257 diodes, and the run was stopped in the router's pass after them at the end of
-the session, so it has no sign-off.
+placed 257 diodes. The first attempt was stopped in the router's pass after them at the
+end of a session.
+
+The second attempt routed again from the same global route (``5_1_grt.odb``), on 8
+threads: the router's first pass repeated the first attempt's rounds exactly (22,348
+violations in the first round, 1 after the last, 1 h 24 min), then three antenna rounds
+placed 257, 51 and 3 diodes (142, 24 and 2 violations) and their passes took 1 h 10 min,
+about 20 minutes and a few minutes: 2 h 59 min in all. The last antenna check found no
+violation. The router's last report holds two shorts, one on Metal4 at (3,160.7,
+1,767.7) um between a stub input's buffer output and a hold buffer on another stub input
+(``net3846``, ``net12762``), one on Metal5 at (3,683.6, 198.1) um between two repeaters'
+outputs over the readout; sign-off's routing check passes. The first is in the densest
+spot of the top: 89 cells within 15 um of it, the aligner inputs' buffers, their hold
+delay cells from the input margin and the distributor's input registers, under the
+stub pins at a pitch of 2.4 um. The router's slow single-thread rounds (``top-t2``'s
+antenna pass, the ECO rounds below) most likely work there, but the router does not
+report where its rounds spend their time, so that is not shown.
+
+A sign-off preview of ``top-t3`` (``build/t3_pre``, ``--only
+parasitics,slack,electrical,clocks,grid,routing,antenna``, 7 threads) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``top-t3``
+   * - Setup, func, slow
+     - +0.122 ns
+   * - Hold, fast, both modes
+     - -0.013 ns, 3 endpoints (0.028 ns in all), ``u_axi.access_addr[4]`` to a register
+       of the bridge, as in ``top-t2f``
+   * - Slew, capacitance and fanout
+     - none over (the pending row for the readout outputs' capacitance fails as stale)
+   * - Clocks, grid, routing, antennas
+     - pass
+
+Two ECO rounds then ran side by side on sign-off's extraction of ``top-t3``
+(``build/t3_pre/parasitics``), on 8 threads each:
+
+* ``top-t3e1``, as ``make top-eco``'s first round (``TOP_ECO_REPAIR = timing``, the nets
+  of the router's last report stripped): 5 hold buffers (4 in func mode, 1 in shift
+  mode) and 88 nets routed again. Its router's second round ran 52 minutes on one
+  thread (64 to 53 violations), and it reached 0 violations after 1 h 27 min; it was
+  stopped in its antenna check, since ``top-t3h`` had passed its preview by then.
+* ``top-t3h``, hold only (``TOP_ECO_REPAIR = hold``), without stripping the router's
+  two shorts: the same 5 hold buffers and one readout output buffer
+  (``readout_eco_buffer``), 84 nets routed again, 0 violations, two antenna rounds (5
+  and 1 diodes) and 0 antenna violations, 45 minutes to GDS. The ECO read +0.122 ns of
+  setup and +0.050 ns of hold after its repair; the kept readout pin buffers were freed
+  during the repair and kept again after it (``flow/scripts/kept_buffers.tcl``).
+
+A preview of ``top-t3h`` (``build/t3h_pre``, the same checks) read setup +0.122 ns and
+hold +0.048 ns, with no electrical pin over and clocks, grid, routing and antennas
+passing. Its pending rows for slack, electrical and levels were taken out and
+``top-t3h`` became the top's result (variant ``eco``), with a whole sign-off
+(``build/signoff/spf_top``, 11 jobs, ``--record``). After 70 minutes 28 checks had
+passed, among them lock, design, bench, coverage, mutants, gatesim, equiv, slack (42
+items), electrical, corners, clocks, grid, power, ir, routing, antenna, lvs (11 items)
+and macros; DRC was still running, and levels, goals, faults and record come after it.
+The run ended with the session, so the top has no verdict and nothing was recorded.
+
+The own measures on ``top-t3h`` with both levels' sign-off outputs (``make
+measure-flat-timing measure-level-skew measure-bridge-skew measure-channels
+measure-utilization``; the partition's outputs are those of ``sector-pb-eco3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Limit
+     - ``top-t3h``
+   * - Flat timing, func: setup slow, hold fast
+     - 0
+     - +0.122 ns, +0.007 ns (3,555 drivers without parasitics, as before)
+   * - Flat timing, shift: setup slow, hold fast
+     - 0
+     - +22.273 ns, +0.007 ns
+   * - Clock arrival across the levels (1,681 register pairs)
+     - 0.5 ns
+     - 0.465 ns slow, 0.312 ns fast
+   * - ``axi_clk`` against ``core_clk`` at the bridge (2,717 pairs)
+     - 0.1 ns
+     - 0.095 ns slow, 0.049 ns fast
+   * - Plain channels
+     - 30 um, no cell out of place
+     - 29.76 um, none out of place (clock buffers and fill in the central one)
+   * - Utilization at synthesis
+     - 52% +- 0.5
+     - 52.04%; final layouts 62.01%
+
+Flat timing passes for the first time: the engines' request loop and the bin writer's
+slot registers, which missed inside ``sector-eco2``, are met in ``sector-pb-eco3``. Hold
+across the levels is thin (+0.007 ns at the fast corner), and the bridge's slow-corner
+balance is 5 ps inside its limit.
 
 Not done
 --------
 
-* The top built from its floorplan on the views of ``sector-pb-eco3``, the partition's
-  signed-off result, to GDS (``top-t3`` reached detailed routing), then its two ECO
-  rounds on sign-off's extraction and its sign-off. The top's result stays ``top-r2a``
-  until then.
+* ``make top-eco``'s two rounds have not been run whole: the top's result ``top-t3h``
+  is one hold round on sign-off's extraction, run by hand with the committed ECO
+  script, and the first round of the flow's kind (``top-t3e1``) was stopped after its
+  routing.
+* Release 1.0, one ``make signoff`` from a clean checkout. Its top part takes about 3
+  hours in detailed routing alone on 8 threads; spreading the aligner inputs' cells
+  under the stub pins is the first thing to try against the router's single-thread
+  rounds, once a run shows that they work there.
 * The Liberty views against sign-off (record ``handoff-views``).
 * One mutant survives in the seed projector's early-take rule, which the
   specification does not state as a figure; sign-off's mutants check passes with it.

@@ -8,13 +8,14 @@ readout neighbor, sorted by bend. The top level `spf_top` holds four copies of t
 hardened partition `spf_sector` (four two-port 256x32 bin banks each) and a
 readout buffer on two single-port 512x64 macros, 18 SRAM macros in all.
 
-![Routed spf_top, run top-r2a](runs/spf_top_routed.png)
+![Routed spf_top, run top-t3h](runs/spf_top_routed.png)
 
-The design is **not signed off**. The partition `spf_sector` is: run `sector-pb-eco3`
-gives `SIGNOFF PASS`. The top is routed to GDS and passes DRC and LVS in run `top-r2a`,
-but that run holds an earlier abstract of the partition and misses hold and one
-electrical limit; it must be built again on the signed-off partition. The open items
-are listed below and in `signoff/pending`.
+The partition `spf_sector` is signed off (run `sector-pb-eco3`), and the top `spf_top`,
+built on that partition's views, passes every check of its sign-off that ended in run
+`top-t3h`; its DRC had not finished when that run was stopped, so the top is **not yet
+signed off**. Release 1.0, one `make signoff` from a clean checkout, has not been run;
+the partition alone closes so (run `sector-make`). The open items are listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,20 +28,22 @@ are listed below and in `signoff/pending`.
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20 | sign-off `mutants` | `f9ee90c` |
 | Coverage of lines and branches | 90% | passes | sign-off `coverage` | `f9ee90c` |
 | Outline, utilization at RTL freeze | 3.5:1, 52% | die 6,462.72 x 1,844.64 um, 52.03% | record `outline` | `a7b1361` |
-| Plain channels between partitions | at most 30 um | 29.76 um, only the clock branch, its antenna diodes and fill in the central one | `make measure-channels`, `top-r2a` | `58ed1f1` |
-| Top global route | 0 overflow | 0, without `-allow_congestion` | `top-r2a`, record `top-closure` | `58ed1f1` |
-| Top detailed route, DRC, LVS, antennas | clean | DRC, LVS and antennas pass; the router's last report holds one Metal5 short over a readout macro's edge, which sign-off's routing check, DRC and LVS do not find | sign-off, `top-r2a` | `58ed1f1` |
-| Top setup, func, slow corner | 0 | +0.083 ns (-1.452 ns in `top-a1`) | sign-off, `top-r2a` | `58ed1f1` |
-| Top hold and removal, both modes | 0 | hold -0.017 ns at `stub_data[12]`, 8 endpoints; removal met | sign-off, `top-r2a` | `58ed1f1` |
-| Top slew and capacitance | within limits | no slew pin; 8 readout macro data outputs over 64 fF, up to 74.3 fF | sign-off, `top-r2a` | `58ed1f1` |
-| `axi_clk` against `core_clk` at the bridge | 0.1 ns | every one of 2,717 register pairs within 0.068 ns (slow) and 0.025 ns (fast) | `make measure-bridge-skew`, `top-r2a` | `58ed1f1` |
-| Insertion delay across the levels (pairs across the partition pins) | within 0.5 ns | 0.394 ns (slow), 0.376 ns (fast) | `make measure-level-skew`, `top-r2a` | `58ed1f1` |
-| Flat timing across the levels, func | 0 | setup -0.607 ns (slow) and hold -0.056 ns (fast), both inside the partitions | `make measure-flat-timing`, `top-r2a` | `58ed1f1` |
-| IR drop, top level (share of 3%) | 1.5% | 0.072% | sign-off `ir`, `top-r2a` | `58ed1f1` |
+| Top sign-off | `SIGNOFF PASS` | whole sign-off not finished: the 28 checks that ended passed, and DRC, with the checks that follow it, still ran when the session closed | sign-off, `top-t3h`, record `top-closure` | `aaeb7f6` |
+| Plain channels between partitions | at most 30 um | 29.76 um, only the clock branch's buffers and fill in the central one | `make measure-channels`, `top-t3h` | `aaeb7f6` |
+| Top global route | 0 overflow | 0, without `-allow_congestion` | `top-t3`, record `top-closure` | `4dfb259` |
+| Top detailed route, DRC, LVS, antennas | clean | LVS, antennas and sign-off's routing check pass, 0 router violations; DRC not finished | sign-off, `top-t3h` | `aaeb7f6` |
+| Top setup, func, slow corner | 0 | +0.122 ns | sign-off, `top-t3h` | `aaeb7f6` |
+| Top hold and removal, both modes | 0 | hold +0.048 ns (fast) | sign-off, `top-t3h` | `aaeb7f6` |
+| Top slew and capacitance | within limits | none over | sign-off, `top-t3h` | `aaeb7f6` |
+| `axi_clk` against `core_clk` at the bridge | 0.1 ns | every one of 2,717 register pairs within 0.095 ns (slow) and 0.049 ns (fast) | `make measure-bridge-skew`, `top-t3h` | `aaeb7f6` |
+| Insertion delay across the levels (pairs across the partition pins) | within 0.5 ns | 0.465 ns (slow), 0.312 ns (fast) | `make measure-level-skew`, `top-t3h` | `aaeb7f6` |
+| Flat timing across the levels, func and shift | 0 | setup +0.122 ns (slow), hold +0.007 ns (fast) | `make measure-flat-timing`, `top-t3h` on `sector-pb-eco3` | `aaeb7f6` |
+| IR drop, top level (share of 3%) | 1.5% | passes (sign-off `ir`) | sign-off `ir`, `top-t3h` | `aaeb7f6` |
 | Partition sign-off | `SIGNOFF PASS` | pass, 29 checks | sign-off, `sector-pb-eco3`, record `sector-closure` | `68c7f05` |
 | Partition setup / hold, func and shift | 0 | +0.251 / +0.029 ns | sign-off, `sector-pb-eco3` | `68c7f05` |
 | Partition slew, capacitance and clock slew | within limits | none over | sign-off, `sector-pb-eco3` | `68c7f05` |
 | Partition DRC, LVS, antennas, IR, clocks | clean | pass | sign-off, `sector-pb-eco3` | `68c7f05` |
+| Partition from `make` in a clean checkout | `SIGNOFF PASS` | pass: setup +0.201 ns, hold +0.046 ns | sign-off, `sector-make`, record `sector-closure` | `aaeb7f6` |
 
 The latency and workload figures are measured by the testbench at the ports: the
 bench counts cycles from the stub and window inputs to the pair outputs. The lookup
@@ -50,30 +53,31 @@ inside the design.
 
 ## Status
 
-Closed: the partition `spf_sector` (`SIGNOFF PASS`, run `sector-pb-eco3`),
-specification, interface, design review (with the review of the register
-bridge's move, rows R13 to R16), rebank record, reference model, RTL, testbench,
-mutants and coverage, constraints by mode, outline, scan shift through all chains, the
-top's global route without overflow, the top's setup, removal and slew, its channels,
-clock balance at the bridge and across the levels, and the hand-off target with its
-pin order and Liberty check (`make handoff`, `make liberty-check`). Both levels time
-their wires with values fitted to sign-off's extraction (record `parasitics`).
+Closed: the partition `spf_sector` (`SIGNOFF PASS`, run `sector-pb-eco3`, and again
+from `make` in a clean checkout, run `sector-make`), every check of the top `spf_top`
+that its sign-off finished (run `top-t3h`: all but DRC and the checks after it), flat timing of both levels, clock
+balance at the bridge and across the levels, the channels, the specification,
+interface, design review (with the review of the register bridge's move, rows R13 to
+R16), rebank record, reference model, RTL, testbench, mutants and coverage, constraints
+by mode, outline, scan shift through all chains, and the hand-off target with its pin
+order and Liberty check (`make handoff`, `make liberty-check`). Both levels time their
+wires with values fitted to sign-off's extraction (record `parasitics`).
 
-Open, each in `signoff/pending` with its figure and cause:
+Open:
 
-- The top, built again from its floorplan on the views of `sector-pb-eco3`. A partition
-  routed again changes the Metal4 and Metal5 shapes that its abstract gives as
-  obstructions, and the top routes over the partitions on those layers, so a top routed
-  on an earlier abstract fails LVS against the new partition (run `top-t2`, record
-  `top-closure`). Run `top-t2` closed the readout macros' capacitance with a buffer at
-  each far-loaded output and the stub inputs' hold with more input margin, and missed
-  hold by 0.057 ns at four bridge-to-AXI endpoints and setup by 0.036 ns at one; an ECO
-  on sign-off's extraction (`top-t2f`) repaired both and left hold -0.045 ns at two
-  other endpoints.
-- The top's result until then is `top-r2a`: hold -0.017 ns at eight stub inputs and
-  eight readout macro data outputs up to 74.3 fF.
-- Flat timing, which has not been run on the signed-off partition, and the Liberty
-  views against sign-off (record `handoff-views`).
+- The top's whole sign-off on `top-t3h`: DRC, levels, goals, faults and record had not
+  ended when the run was stopped (`signoff/pending`).
+- Release 1.0: one `make signoff` from a clean checkout that rebuilds both levels. The
+  top's result `top-t3h` comes from hand-run stages of the committed flow (the top's
+  detailed routing from its global route, and one hold ECO round on sign-off's
+  extraction), not from `make top-eco`'s two rounds, which have not been run whole.
+- The top's detailed routing takes about three hours on 8 threads, most of it in
+  single-thread rounds; the router's leftover shorts lie where the aligner inputs'
+  buffers, hold cells and input registers crowd under the stub pins (record
+  `top-closure`).
+- The Liberty views against sign-off (`signoff/pending`, record `handoff-views`), and
+  the integration notes' tables, which still give the figures of runs `top-t1` and
+  `sector-eco2`.
 
 ## Layout of the repository
 
