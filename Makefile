@@ -269,7 +269,7 @@ TOP_ECO_SCRIPTS := flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl flow/
 $(eval $(call content_key,eco1,$(TOP_KEYS)/final.key $(TOP_ECO_SCRIPTS) signoff/spf_top.toml,$(TOP_KEYS)))
 $(eval $(call content_key,eco,$(TOP_KEYS)/eco1.key,$(TOP_KEYS)))
 
-# top_eco_round VARIANT FROM_RESULTS FROM_REPORTS REPAIR
+# top_eco_round VARIANT FROM_RESULTS REPAIR
 define top_eco_round
 	@echo "top: sign-off's extraction of $(2)"
 	signoff run signoff/spf_top.toml -D top_results=$(2) -D sector_views=$(TOP_VIEWS) --only parasitics \
@@ -280,16 +280,16 @@ define top_eco_round
 	@echo "top: timing ECO, variant $(1)"
 	@mkdir -p $(TOP_WORK)/results/$(PLATFORM)/spf_top/$(1)
 	$(TOP_FLOW) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_ODB=$(2)/6_final.odb ECO_DRC_REPORT=$(3)/5_route_drc.rpt TOP_ECO_REPAIR=$(4) \
+	  ECO_ODB=$(2)/6_final.odb TOP_ECO_REPAIR=$(3) \
 	  ECO_SPEF_SLOW=$(TOP_WORK)/$(1)_extraction/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(TOP_WORK)/$(1)_extraction/parasitics/fast_1p32V_m40C.spef
 	cp $(2)/5_route.sdc $(2)/1_2_yosys.v $(2)/1_2_yosys.sdc $(TOP_WORK)/results/$(PLATFORM)/spf_top/$(1)/
 	$(TOP_FLOW) FLOW_VARIANT=$(1) do-6_final.sdc do-6_report do-gds
 endef
 $(TOP_ECO1_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_KEYS)/eco1.key
-	$(call top_eco_round,eco1,$(TOP_RESULTS),$(TOP_REPORTS),timing)
+	$(call top_eco_round,eco1,$(TOP_RESULTS),timing)
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO1_RESULTS)/6_final.gds $(TOP_KEYS)/eco.key
-	$(call top_eco_round,eco,$(TOP_ECO1_RESULTS),$(TOP_WORK)/reports/$(PLATFORM)/spf_top/eco1,hold)
+	$(call top_eco_round,eco,$(TOP_ECO1_RESULTS),hold)
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 # Timing at placement, one corner a session

@@ -19,16 +19,16 @@ spf_top,bench_dropped_stubs,0
 spf_top,bench_lookup_cycles,41
 spf_top,bench_readout_latency,104
 spf_top,bench_seed_latency,8
-spf_top,cell_area_um2,554490
+spf_top,cell_area_um2,555673
 spf_top,core_area_um2,1.16226e+07
 spf_top,die_area_um2,1.19214e+07
 spf_top,excepted_endpoints,28
 spf_top,exceptions,9
-spf_top,hold_slack_ns,-0.016994
+spf_top,hold_slack_ns,0.047531
 spf_top,max_delays_ns,24.999
 spf_top,period_ns,8.333
-spf_top,power_mw,223.124
-spf_top,setup_slack_ns,0.08274
+spf_top,power_mw,223.279
+spf_top,setup_slack_ns,0.122131
 spf_top,synth_cells,18373
 spf_top,timed_endpoints,21730
-spf_top,wire_length_um,3.79395e+06
+spf_top,wire_length_um,3.81349e+06

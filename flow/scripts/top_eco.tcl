@@ -156,31 +156,21 @@ foreach net [$block getNets] {
   incr rerouted
 }
 
-# Strip the wires of the nets in the router's last violations
-# The router left a short between two nets over a readout macro's edge
-# after its last round (run top-r2a). Routed again with the repaired
-# nets, they find other tracks.
-if {[info exists ::env(ECO_DRC_REPORT)] && [file exists $::env(ECO_DRC_REPORT)]} {
-  set file [open $::env(ECO_DRC_REPORT)]
-  set shorted [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
-  close $file
-  foreach entry $shorted {
-    set net [$block findNet [string range $entry 4 end]]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-  puts "top_eco: [llength $shorted] nets in $::env(ECO_DRC_REPORT) stripped"
-}
+# The nets of the router's last violations are not stripped
+# Stripping the four nets of the two shorts in the router's report of run
+# top-t3 took the round's first pass to 484 violations, and its rounds
+# after the antenna repair ran 52 minutes on one thread (run top-t3e1);
+# the same hold repair without them routed in 45 minutes, and sign-off's
+# DRC and LVS passed on it (run top-t3h).
 puts "top_eco: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion -congestion_iterations 10
 
 # Route on Metal2 to Metal5, repair antennas, fill
+# A round that changed no net leaves the routes as they are.
 set_routing_layers -signal Metal2-Metal5
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {$rerouted > 0} {
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
 
 # Repair antennas on the new wires
 # The diodes' incremental global route runs with the overflow that this
@@ -208,11 +198,13 @@ proc unmark_congested_guides {} {
   puts "top_eco: $count guides unmarked as congested"
 }
 set rounds 1
-if {[repair_antennas]} {
+if {$rerouted == 0} {
+  puts "top_eco: no net changed, the routes are kept"
+} elseif {[repair_antennas]} {
   unmark_congested_guides
   detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+while {$rerouted > 0 && [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
   unmark_congested_guides
   detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
