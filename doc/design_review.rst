@@ -61,8 +61,9 @@ Findings
        ranges written over the ``cfg_`` bus and the answers chained, so only the
        ``cfg_`` bus crosses the strip from the bridge, driven by registers placed
        with the bridge.
-     - top-level global route, no overflow without ``-allow_congestion``, and setup
-       met at sign-off (run ``top-r2a``, record ``top-closure``)
+     - top-level global route, no overflow without ``-allow_congestion`` (runs
+       ``top-r2a`` and ``top-t3``), and the top's whole sign-off passing on the routed
+       strip (run ``top-t3h``, record ``top-closure``)
    * - R6
      - Both outer lanes sending to one bank for five cycles fill its four-entry write
        FIFO. The fifth stub is dropped after its slot was reserved, and the lookup reads
@@ -111,8 +112,9 @@ Findings
      - The macros sit against the south edge with their pins facing north, the
        ``pair_`` pins and output registers in a central gap between them, the merger
        north of them, in a strip of about 280 um.
-     - top-level global route, no overflow without ``-allow_congestion`` (run
-       ``top-r2a``, record ``top-closure``)
+     - top-level global route, no overflow without ``-allow_congestion`` (runs
+       ``top-r2a`` and ``top-t3``), and the top's whole sign-off passing (run
+       ``top-t3h``, record ``top-closure``)
    * - R12
      - Windows of one pair each fill the window count FIFO long before the 1024-entry
        buffer, and no stall was planned for it.

@@ -496,14 +496,14 @@ design area (standard cells and macros inside the level's core).
      - ``top-closure``
    * - ``top-t3h``
      - ``spf_top``
-     - hold ECO on sign-off's extraction of ``top-t3``; whole sign-off up to DRC, which
-       had not ended at the session's close; the top's result (variant ``eco``)
+     - hold ECO on sign-off's extraction of ``top-t3``; whole sign-off, SIGNOFF PASS
+       (30 checks); the top's result (variant ``eco``)
      - +0.122 (sign-off)
      - 0.0
      - +0.048 (sign-off, fast)
      - not recorded
-     - 0 (router)
-     - see ``top-closure``
+     - 0 (router), DRC clean
+     - 555,673 (sign-off cell area)
      - ``top-closure``
    * - ``sector-make``
      - ``spf_sector``

@@ -612,7 +612,39 @@ passing. Its pending rows for slack, electrical and levels were taken out and
 passed, among them lock, design, bench, coverage, mutants, gatesim, equiv, slack (42
 items), electrical, corners, clocks, grid, power, ir, routing, antenna, lvs (11 items)
 and macros; DRC was still running, and levels, goals, faults and record come after it.
-The run ended with the session, so the top has no verdict and nothing was recorded.
+The run went on to its end (1 h 14 min in all, DRC 4,421 s: 862 KLayout rules, 0
+violations, the partitions and readout macros read as black boxes, density not
+checked), and levels (``sector-pb-eco3``'s sign-off says PASS) and goals passed:
+**SIGNOFF PASS spf_top, 30 checks passed**, with its figures written to
+``runs/signoff.csv`` (setup +0.122 ns, hold +0.048 ns, cell area 555,673 um2, wire
+length 3.81 m, power 223.28 mW).
+
+The worst paths of that run, each mode at the corner that binds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, mode, corner
+     - Slack
+     - Path
+   * - Setup, func, slow
+     - +0.122 ns
+     - ``u_merger.g_stream[0].u_buffer.out_valid`` to ``u_merger.merge_data[30]``
+   * - Hold, func and shift, fast
+     - +0.048 ns
+     - ``u_axi.access_wdata[19]`` to a hold buffer's register input (``_27867_/D``)
+   * - Removal, func, fast
+     - +0.224 ns
+     - ``u_core_reset.stage2`` to ``u_bridge.axi_up``
+   * - Removal, shift, fast
+     - +0.307 ns
+     - ``axi_rst_n`` to ``u_axi_reset.stage1``
+   * - Output hold, fast
+     - +0.150 ns
+     - ``u_axi.s_axi_rvalid`` to ``s_axi_rvalid``
+   * - Setup, shift, slow
+     - +22.273 ns
+     - ``scan_lockup_16_0`` to a distributor lane register's scan input
 
 The own measures on ``top-t3h`` with both levels' sign-off outputs (``make
 measure-flat-timing measure-level-skew measure-bridge-skew measure-channels
@@ -654,7 +686,8 @@ Not done
 * ``make top-eco``'s two rounds have not been run whole: the top's result ``top-t3h``
   is one hold round on sign-off's extraction, run by hand with the committed ECO
   script, and the first round of the flow's kind (``top-t3e1``) was stopped after its
-  routing.
+  routing. The flow's rounds no longer strip the nets of the router's last report, as
+  ``top-t3h`` did not, and a round that changes no net keeps the routes.
 * Release 1.0, one ``make signoff`` from a clean checkout. Its top part takes about 3
   hours in detailed routing alone on 8 threads; spreading the aligner inputs' cells
   under the stub pins is the first thing to try against the router's single-thread

@@ -10,12 +10,12 @@ readout buffer on two single-port 512x64 macros, 18 SRAM macros in all.
 
 ![Routed spf_top, run top-t3h](runs/spf_top_routed.png)
 
-The partition `spf_sector` is signed off (run `sector-pb-eco3`), and the top `spf_top`,
-built on that partition's views, passes every check of its sign-off that ended in run
-`top-t3h`; its DRC had not finished when that run was stopped, so the top is **not yet
-signed off**. Release 1.0, one `make signoff` from a clean checkout, has not been run;
-the partition alone closes so (run `sector-make`). The open items are listed
-below and in `signoff/pending`.
+Both levels are signed off: the partition `spf_sector` in run `sector-pb-eco3`, and the
+top `spf_top`, built on that partition's views, in run `top-t3h` (`SIGNOFF PASS`, 30
+checks). Those results come from the committed flow's stages, with the top's last ECO
+round run by hand. Release 1.0, one `make signoff` from a clean checkout, has not
+ended yet, so **release 1.0 is not signed off**; the partition alone closes so (run
+`sector-make`). The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,10 +28,10 @@ below and in `signoff/pending`.
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20 | sign-off `mutants` | `f9ee90c` |
 | Coverage of lines and branches | 90% | passes | sign-off `coverage` | `f9ee90c` |
 | Outline, utilization at RTL freeze | 3.5:1, 52% | die 6,462.72 x 1,844.64 um, 52.03% | record `outline` | `a7b1361` |
-| Top sign-off | `SIGNOFF PASS` | whole sign-off not finished: the 28 checks that ended passed, and DRC, with the checks that follow it, still ran when the session closed | sign-off, `top-t3h`, record `top-closure` | `aaeb7f6` |
+| Top sign-off | `SIGNOFF PASS` | pass, 30 checks | sign-off, `top-t3h`, record `top-closure` | `aaeb7f6` |
 | Plain channels between partitions | at most 30 um | 29.76 um, only the clock branch's buffers and fill in the central one | `make measure-channels`, `top-t3h` | `aaeb7f6` |
 | Top global route | 0 overflow | 0, without `-allow_congestion` | `top-t3`, record `top-closure` | `4dfb259` |
-| Top detailed route, DRC, LVS, antennas | clean | LVS, antennas and sign-off's routing check pass, 0 router violations; DRC not finished | sign-off, `top-t3h` | `aaeb7f6` |
+| Top detailed route, DRC, LVS, antennas | clean | pass; 0 router violations, 0 DRC violations in 862 rules | sign-off, `top-t3h` | `aaeb7f6` |
 | Top setup, func, slow corner | 0 | +0.122 ns | sign-off, `top-t3h` | `aaeb7f6` |
 | Top hold and removal, both modes | 0 | hold +0.048 ns (fast) | sign-off, `top-t3h` | `aaeb7f6` |
 | Top slew and capacitance | within limits | none over | sign-off, `top-t3h` | `aaeb7f6` |
@@ -54,8 +54,8 @@ inside the design.
 ## Status
 
 Closed: the partition `spf_sector` (`SIGNOFF PASS`, run `sector-pb-eco3`, and again
-from `make` in a clean checkout, run `sector-make`), every check of the top `spf_top`
-that its sign-off finished (run `top-t3h`: all but DRC and the checks after it), flat timing of both levels, clock
+from `make` in a clean checkout, run `sector-make`), the top `spf_top` (`SIGNOFF PASS`,
+run `top-t3h`), flat timing of both levels, clock
 balance at the bridge and across the levels, the channels, the specification,
 interface, design review (with the review of the register bridge's move, rows R13 to
 R16), rebank record, reference model, RTL, testbench, mutants and coverage, constraints
@@ -65,12 +65,11 @@ wires with values fitted to sign-off's extraction (record `parasitics`).
 
 Open:
 
-- The top's whole sign-off on `top-t3h`: DRC, levels, goals, faults and record had not
-  ended when the run was stopped (`signoff/pending`).
 - Release 1.0: one `make signoff` from a clean checkout that rebuilds both levels. The
   top's result `top-t3h` comes from hand-run stages of the committed flow (the top's
   detailed routing from its global route, and one hold ECO round on sign-off's
   extraction), not from `make top-eco`'s two rounds, which have not been run whole.
+  Flat hold across the levels passes by 7 ps and the bridge's balance by 5 ps.
 - The top's detailed routing takes about three hours on 8 threads, most of it in
   single-thread rounds; the router's leftover shorts lie where the aligner inputs'
   buffers, hold cells and input registers crowd under the stub pins (record
