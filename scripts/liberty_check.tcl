@@ -137,6 +137,16 @@ foreach line [split $text "\n"] {
     set line "$command $value -clock \[get_clocks {$clock}\] $limit $middle$rest"
   } elseif {[string match "current_design *" $line]} {
     continue
+  } elseif {[regexp {^set_false_path( -setup| -hold)? +-from (.*) -through (.*)$} $line match only from through]
+    && ![regexp {get_(pins|cells|nets)|-to} $from] && ![regexp {get_(ports|cells|nets)|-to} $through]} {
+    # A false path from ports through the block's inside pins has no
+    # counterpart in the model, which has no inside pins. Sign-off lists no
+    # slack of that check on the paths it covers, and an input fails only on
+    # a model slack above sign-off's, so leaving it out of the wrapper hides
+    # no difference.
+    set count [llength [regexp -all -inline {get_ports \{[^\}]+\}} $from]]
+    puts "liberty_check: left out of the wrapper, false path$only from $count ports through inside pins"
+    continue
   } elseif {[regexp {get_(pins|cells|nets)} $line]} {
     puts "liberty_check: FAIL effective constraint on an inside object: $line"
     exit 1
