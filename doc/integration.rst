@@ -7,19 +7,16 @@ readout on its south edge, and is configured over AXI4-Lite from its west edge. 
 block holds four copies of the hardened partition ``spf_sector`` and two readout
 macros, so its views are built from the partition's abstract.
 
-The figures below come from the top's routed database of run ``top-t1`` and the
-partition's of run ``sector-eco2``, with sign-off's runs on those databases. Each table
-names its run. Figures that rest on the partition's abstract are estimates, and the
-tables say so. The partition has since been signed off in run ``sector-pb-eco3`` and
-the top, built on that partition's views, passes every check of its sign-off that ended
-in run ``top-t3h`` (record ``top-closure``; its DRC had not finished);
-the tables are to be refreshed from the release run, and until then they give the
-earlier runs' figures.
+The figures below come from the signed-off databases of both levels, the top's of run
+``top-t3h`` and the partition's of run ``sector-pb-eco3``, with sign-off's runs on those
+databases. Both runs end in ``SIGNOFF PASS``, and the top was built and signed off on
+that partition's views. Each table names its run. Figures that rest on the partition's
+abstract are estimates, and the tables say so.
 
 Placement and pins
 ------------------
 
-.. list-table::
+.. list-table:: Outline and pin sides, run ``top-t3h``
    :header-rows: 1
 
    * - Item
@@ -40,9 +37,9 @@ Placement and pins
      - Metal1 to Metal5 and TopMetal1. TopMetal2 is free for the chip.
 
 You place the block unrotated, with its long edges against the aligner and the readout.
-The pins sit on the die edge. The pin order below is from ``top-t1``.
+The pins sit on the die edge. The pin order below is from ``top-t3h``.
 
-.. list-table::
+.. list-table:: Pin order, run ``top-t3h``
    :header-rows: 1
 
    * - Edge
@@ -85,7 +82,7 @@ the block). Its supply pins are the TopMetal1 straps, which run north-south over
 whole die height. You feed them from TopMetal2 straps of your own, running east-west,
 with TopVia2 arrays wherever a strap of yours crosses a block strap of the same net.
 
-.. list-table::
+.. list-table:: Supply straps, run ``top-t3h``
    :header-rows: 1
 
    * - Item
@@ -101,10 +98,10 @@ with TopVia2 arrays wherever a strap of yours crosses a block strap of the same 
 
 The static drop limit of 3% is shared between the levels, because their drops add. The
 top's run takes its sources at the crossings above, so your straps must be at that
-pitch or closer. The drops below are sign-off's, from ``sector-eco2`` and ``top-t1``,
-and the total is ``make measure-ir`` on the same runs.
+pitch or closer. The drops below are from sign-off's static IR analysis, and the total
+is ``make measure-ir`` on the same runs.
 
-.. list-table::
+.. list-table:: Static IR drop, runs ``sector-pb-eco3`` and ``top-t3h``
    :header-rows: 1
 
    * - Level
@@ -113,17 +110,17 @@ and the total is ``make measure-ir`` on the same runs.
      - VSS
    * - ``spf_sector``, from its Metal5 pins
      - 1.5%
-     - 0.056%
-     - 0.075%
+     - 0.046%
+     - 0.072%
    * - ``spf_top``, from the TopMetal2 crossings to the partition pins and its own
        cells
      - 1.5%
-     - 0.061%
-     - 0.056%
+     - 0.058%
+     - 0.070%
    * - Both levels together
      - 3%
-     - 0.117%
-     - 0.131%
+     - 0.104%
+     - 0.142%
 
 Clocks
 ------
@@ -149,10 +146,9 @@ you must deliver the aligned edges at the two ports within 0.2 ns of each other.
 The insertion delay is the mean clock arrival at the level's own registers, counted
 from its clock pin, with an ``sg13g2_buf_4`` driving the pin. Every port budget counts
 from that mean, so you balance your clock to it. The skew column is the farthest port
-register from the mean. Figures from sign-off of ``top-t1`` and ``sector-eco2``, in
-``func`` mode.
+register from the mean. The figures are sign-off's in ``func`` mode.
 
-.. list-table::
+.. list-table:: Insertion delay, runs ``top-t3h`` and ``sector-pb-eco3``
    :header-rows: 1
 
    * - Corner
@@ -161,34 +157,34 @@ register from the mean. Figures from sign-off of ``top-t1`` and ``sector-eco2``,
      - Port registers from the mean, ``core_clk``
      - Partition ``core_clk`` insertion delay
    * - slow, 1.08 V, 125 C
-     - 6.182 ns
-     - 6.039 ns
-     - 0.230 ns
-     - 2.836 ns
+     - 6.065 ns
+     - 6.010 ns
+     - 0.177 ns
+     - 2.859 ns
    * - typical, 1.2 V, 25 C
-     - 3.833 ns
-     - 3.790 ns
-     - 0.144 ns
-     - 1.811 ns
-   * - fast, 1.32 V, -40 C
-     - 2.527 ns
-     - 2.572 ns
+     - 3.765 ns
+     - 3.756 ns
      - 0.132 ns
-     - 1.248 ns
+     - 1.821 ns
+   * - fast, 1.32 V, -40 C
+     - 2.490 ns
+     - 2.539 ns
+     - 0.141 ns
+     - 1.252 ns
 
-Do not take the insertion delay from the Liberty views. Their clock-tree arcs on
-``core_clk`` give 4.951 ns as the earliest and 3.585 ns as the latest sink at the slow
-corner, which brackets neither each other nor the mean (run record ``handoff-views``).
+The Liberty views' clock-tree arcs give the earliest and latest sink, the partitions'
+own trees included: 4.959 ns and 6.799 ns on ``core_clk`` at the slow corner, around the
+mean of 6.065 ns (``make liberty-check`` on the views of ``top-t3h``). The port budgets
+count from the mean in the table above, not from either arc.
 
 Port budgets
 ------------
 
 Each interface has these delays outside the block, counted from the insertion delay
 above. Every input is timed as driven by ``sg13g2_buf_4`` and every output as loaded
-with 10 fF. The worst slack is sign-off's on ``top-t1``, over the paths that it lists for
-each port.
+with 10 fF. The worst slack is sign-off's over the paths that it lists for each port.
 
-.. list-table::
+.. list-table:: Port budgets, run ``top-t3h``
    :header-rows: 1
 
    * - Ports
@@ -199,47 +195,50 @@ each port.
    * - ``stub_*``
      - ``core_clk``
      - 3.3 ns, input
-     - 2.089 / 0.148 ns
-     - 3.784 / -0.037 ns
+     - 1.574 / 0.569 ns
+     - 3.603 / 0.157 ns
    * - ``pair_ready``
      - ``core_clk``
      - 3.75 ns, input
-     - -0.437 / 0.660 ns
-     - 2.378 / 0.262 ns
+     - 0.386 / 0.517 ns
+     - 2.768 / 0.159 ns
    * - ``pair_valid``, ``pair_last``, ``pair_window``, ``pair_data``
      - ``core_clk``
      - 3.75 ns, output
-     - 1.987 / 0.570 ns
-     - 3.474 / 0.174 ns
+     - 2.171 / 0.561 ns
+     - 3.567 / 0.166 ns
    * - ``s_axi_*`` inputs
      - ``axi_clk``
      - 9.0 ns
-     - 4.267 / 0.470 ns
-     - 6.043 / 0.154 ns
+     - 3.614 / 0.454 ns
+     - 5.932 / 0.152 ns
    * - ``s_axi_*`` outputs
      - ``axi_clk``
      - 9.0 ns
-     - 6.657 / 0.448 ns
-     - 7.122 / 0.151 ns
+     - 6.683 / 0.452 ns
+     - 7.129 / 0.150 ns
    * - ``scan_in``, ``scan_en``, ``test_mode``
      - ``core_clk``
      - 4.5 ns, input
-     - -1.199 / 0.165 ns
-     - 1.086 / -0.062 ns
+     - 0.275 / 0.726 ns
+     - 2.128 / 0.209 ns
    * - ``scan_out``
      - ``core_clk``
      - 4.5 ns, output
-     - 0.381 / 0.741 ns
-     - 2.083 / 0.273 ns
+     - 0.462 / 0.572 ns
+     - 2.048 / 0.165 ns
    * - every port in ``shift``
      - its clock at 50 ns
      - 20 ns
-     - 24.968 / 0.148 ns
-     - 27.253 / -0.062 ns
+     - 25.751 / 0.452 ns
+     - 28.199 / 0.150 ns
 
 The ``scan_out`` paths of chains 0 to 15 start inside the partitions, so their figures
-rest on the partition's Liberty view and are estimates. ``core_rst_n`` and
-``axi_rst_n`` are asynchronous inputs bounded to one period of their own clock.
+rest on the partition's Liberty view and are estimates. In ``func`` the paths from
+``scan_in`` into the partitions are false for setup, because the first flop of each
+partition chain takes its scan input only while ``scan_en`` is 1, so the setup figure
+of the scan inputs covers chains 16 to 19. ``core_rst_n`` and ``axi_rst_n`` are
+asynchronous inputs bounded to one period of their own clock.
 
 Resets and configuration
 ------------------------
@@ -284,9 +283,10 @@ Scan
 In ``shift`` mode you hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
 50 ns (20 MHz). The clock gates are then open and the reset synchronizers bypassed, so
 the reset ports act on every flip-flop. The lengths are from the shift simulation of
-``top-t1`` (``make scan-shift-top``), which passed on every chain.
+``top-t3h`` with the partition of ``sector-pb-eco3`` (``make scan-shift-top``), which
+passed on every chain.
 
-.. list-table::
+.. list-table:: Scan chains, runs ``top-t3h`` and ``sector-pb-eco3``
    :header-rows: 1
 
    * - Chains
@@ -300,15 +300,15 @@ the reset ports act on every flip-flop. The lengths are from the shift simulatio
    * - 16
      - ``core_clk``
      - top
-     - 1,028
+     - 1,179
    * - 17
      - ``core_clk``
      - top
-     - 1,027
+     - 886
    * - 18
      - ``core_clk``
      - top
-     - 2,241
+     - 2,242
    * - 19
      - ``axi_clk``
      - top
@@ -339,7 +339,8 @@ when an abstract is older than its database, or when sign-off read another datab
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - the level's abstract, one corner a session, in ``func`` mode without a driving
-       cell on the clock pins
+       cell on the ports. The top's views are timed on sign-off's parasitics of the
+       corner, after its sign-off.
    * - Pin order
      - ``LEVEL_pins.txt``
      - ``flow/scripts/pin_order.tcl`` on the final database
@@ -363,45 +364,74 @@ Note these limits of the views:
   with resistance unscaled, as sign-off timed them.
 * The SDC files count port delays from a reference register inside the block (the one
   nearest the mean arrival at the slow corner), so they need the netlist. With the
-  netlist and SPEF of ``top-t1`` they gave sign-off's slack exactly on the paths
-  compared (run record ``handoff-views``).
+  netlist and slow SPEF of ``top-t3h`` they give sign-off's setup and hold slack
+  exactly at ``stub_data[0]``, ``pair_data[0]``, ``s_axi_wdata[0]`` and
+  ``s_axi_rdata[0]``.
 * The SRAM models of the fast Liberty view are the kit's ``fast_1p32V_m55C``, under
   cells at -40 C.
-* The Liberty views are nominal. They carry neither the 5% on-chip variation that
-  sign-off applies to the block's clock tree nor sign-off's corner scaling of the wire
-  capacitance. Against sign-off they are optimistic, as the table shows.
+* The top's Liberty views time sign-off's parasitics of each corner. Their setup and
+  hold arcs carry sign-off's 5% on-chip variation, and their clock-to-output arcs are
+  nominal, because your timer derates those itself.
+* The partition's Liberty views are nominal. They time the partition's own extraction
+  without the derate, and against sign-off they are optimistic, as the table shows.
 
 ``make liberty-check`` times each Liberty view in a wrapper under sign-off's own
 constraints and compares every port's slack with sign-off's on the same database. The
-tolerance is 0.05 ns. Differences, model minus sign-off, on ``top-t1`` (run record
-``handoff-views``):
+tolerance is 0.05 ns. The reset ports of the top are left out, because sign-off bounds
+them by ``set_max_delay`` alone. The differences below, model minus sign-off, are from
+the views of ``top-t3h`` (647 port checks) and ``sector-pb-eco3`` (547 port checks).
 
-.. list-table::
+.. list-table:: Liberty views against sign-off, runs ``top-t3h`` and ``sector-pb-eco3``
    :header-rows: 1
 
-   * - Corner
+   * - Level
+     - Corner
      - Input setup
      - Input hold
      - Output setup
      - Output hold
-   * - slow
-     - +0.135 to +0.676 ns
-     - +0.171 to +0.529 ns
-     - +0.087 to +0.410 ns
-     - -0.351 to -0.078 ns
-   * - typical
-     - +0.108 to +0.317 ns
-     - +0.107 to +0.308 ns
-     - +0.015 to +0.022 ns
-     - -0.020 to -0.014 ns
-   * - fast
-     - +0.052 to +0.226 ns
-     - +0.055 to +0.392 ns
-     - -0.159 to -0.008 ns
-     - +0.007 to +0.134 ns
+   * - ``spf_top``
+     - slow
+     - -0.009 to +0.052 ns
+     - -0.029 to +0.043 ns
+     - +0.028 to +0.030 ns
+     - -0.027 to -0.025 ns
+   * - ``spf_top``
+     - typical
+     - -0.014 to +0.022 ns
+     - -0.011 to +0.023 ns
+     - +0.015 to +0.017 ns
+     - -0.016 to -0.014 ns
+   * - ``spf_top``
+     - fast
+     - -0.002 to +0.007 ns
+     - -0.075 to +0.012 ns
+     - +0.008 to +0.010 ns
+     - -0.009 to -0.007 ns
+   * - ``spf_sector``
+     - slow
+     - +0.038 to +0.258 ns
+     - +0.179 to +0.293 ns
+     - +0.137 to +0.209 ns
+     - -0.180 to -0.124 ns
+   * - ``spf_sector``
+     - typical
+     - +0.079 to +0.145 ns
+     - +0.096 to +0.125 ns
+     - +0.011 to +0.024 ns
+     - -0.021 to -0.010 ns
+   * - ``spf_sector``
+     - fast
+     - +0.054 to +0.125 ns
+     - +0.022 to +0.091 ns
+     - -0.062 to -0.038 ns
+     - +0.034 to +0.056 ns
 
-Until the views are written again, you must take the largest positive difference of
-each column as extra margin when you time the block by its Liberty views.
+The top's views agree with sign-off within the tolerance except at one port:
+``scan_in[17]`` reads 0.052 ns more setup slack at the slow corner, because a check arc
+cannot follow the edge of the driving cell on its long port net. When you time the block
+by its Liberty views, add 0.052 ns of setup margin at the slow corner. An input's hold
+below sign-off (-0.075 ns at the fast corner on ``s_axi_arvalid``) is pessimistic.
 
 Partition abstract
 ------------------
@@ -419,8 +449,9 @@ router left there, grown by 0.6 um, so the top can route over them.
 
 The abstract also writes ``spf_sector_CORNER_latency.txt``, the mean clock arrival over
 the partition's registers, and the top's tree is balanced to it. The partition's
-Liberty views have the same limits as the top's. Against sign-off of ``sector-eco2`` at
-the slow corner they are optimistic by up to 0.308 ns at the inputs and 0.197 ns at the
-outputs, so the top's own sign-off on paths into and out of the partitions is an
-estimate. The flat timing across both levels (``make measure-flat-timing``) covers
-those paths with each level's netlist and parasitics.
+Liberty views have the same limits as the top's. Against sign-off of
+``sector-pb-eco3`` at the slow corner they are optimistic by up to 0.293 ns at the
+inputs and 0.209 ns at the outputs (``make liberty-check``, table above), so the top's
+own sign-off on paths into and out of the partitions is an estimate. The flat timing
+across both levels (``make measure-flat-timing``) covers those paths with each level's
+netlist and parasitics.

@@ -135,3 +135,147 @@ Not checked
 * The GDS and LEF were taken as the flow wrote them. No DRC or LVS of the hand-off
   copies was run, and no reader of the chip's tools was tried on any view.
 * The trial view on sign-off's SPEF was written at the slow corner only.
+
+Top views on sign-off's parasitics and derates
+----------------------------------------------
+
+The top's Liberty views of run ``top-t3h``, written from
+``build/spf_top/results/ihp-sg13g2/spf_top/eco/6_final.odb``, failed the check at every
+corner, by up to +0.520 ns on an input's hold check at the slow corner. Three causes were
+found. Each was shown on a slow view written from the same database with one change at a
+time.
+
+The wires came first. The abstract extracted the routed wires itself with the kit's
+nominal rules. With sign-off's slow SPEF read instead, every output came within the
+tolerance (setup +0.028 to +0.030 ns, hold -0.027 to -0.025 ns). The inputs stayed
++0.339 to +0.447 ns above sign-off for setup and +0.200 to +0.405 ns for hold.
+
+The inputs lacked the derate. The top's constraints set 0.95 early and 1.05 late on
+every cell and net delay. ``write_timing_model`` sets the derates aside while it writes a
+model, and a view written with the derates in force was identical to one written
+without them. The check arcs of the inputs therefore hold nominal delays, while sign-off
+derates the input's path and the capture register's clock latency (``stub_data[0]``:
++0.369 ns for setup and +0.371 ns for hold). A timer derates the clock-to-output arcs of
+a model, as the check's wrapper does, but never a check arc. A view with every delay
+derated brought the inputs to -0.029 to +0.052 ns and moved the outputs by about 0.3 ns
+the other way (setup -0.442 to -0.311 ns), so the derate belongs in the check arcs only.
+
+The clock tree arcs left out the partitions' own trees. The tool picks the earliest and
+latest sink by their whole latency, but writes only the delay to the sink's pin. The
+latest ``core_clk`` sink lies behind ``u_sector1/core_clk``, which the clock reaches in
+3.655 ns and behind which the partition's tree adds 3.144 ns. The arc read 3.655 ns in
+place of 6.799 ns and fell below the earliest sink, an SRAM clock pin at 4.959 ns.
+
+``flow/scripts/top_abstract.tcl`` now works as follows for a Liberty view:
+
+* It reads sign-off's SPEF of the corner, ``CORNER.spef`` in the folder that
+  ``SIGNOFF_PARASITICS`` names, and stops when the variable is not set or the file is
+  missing.
+* It writes the nominal model before anything else is timed. A timing report ahead of
+  ``write_timing_model`` left the output load in the arrival at the outputs, so the
+  clock-to-output arcs counted it twice (0.047 ns on ``pair_last`` at the slow corner).
+* It writes the delays as SDF, scales each minimum by the early derate and each maximum
+  by the late one as the constraints give them, reads them back as annotations and
+  writes a second model. The setup and hold values of the inputs are taken from the
+  second model and every other value from the first.
+* It writes the clock tree arcs again with the latency that ``report_clock_latency
+  -include_internal_latency`` gives without derates.
+
+.. code-block:: text
+
+   top_abstract: reading build/signoff/spf_top/parasitics/slow_1p08V_125C.spef
+   top_abstract: core_clk latency 4.95865 to 6.79939 ns
+   top_abstract: axi_clk latency 5.95945 to 5.97136 ns
+   top_abstract: derated 132761 cell and net delays
+   top_abstract: wrote build/h10b/views/spf_top_slow.lib, 814 derated check values, 8 clock tree values
+   liberty_check: FAIL scan_in          setup    4 ports, model minus sign-off -0.004 to +0.052 ns, 1 over 0.05 ns
+   liberty_check: core_clk clock tree 4.959 to 6.799 ns, sign-off mean arrival 6.065 ns
+   liberty_check: FAIL spf_top slow_1p08V_125C, 1 figures differ by more than 0.05 ns
+   liberty_check: pass spf_top typ_1p20V_25C, every figure within 0.05 ns
+   liberty_check: pass spf_top fast_1p32V_m40C, every figure within 0.05 ns
+
+Differences, model minus sign-off, over the 647 port checks, with the number over the
+tolerance, and the ``core_clk`` clock tree arcs against sign-off's mean arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - View
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+     - ``core_clk`` tree
+   * - slow
+     - before
+     - +0.177 to +0.476 ns, 182 over
+     - +0.221 to +0.520 ns, 199 over
+     - +0.100 to +0.401 ns, 133 over
+     - -0.344 to -0.090 ns, 133 over
+     - 4.780 to 3.559 ns, mean 6.065 ns
+   * - slow
+     - after
+     - -0.009 to +0.052 ns, 1 over
+     - -0.029 to +0.043 ns
+     - +0.028 to +0.030 ns
+     - -0.027 to -0.025 ns
+     - 4.959 to 6.799 ns
+   * - typical
+     - before
+     - +0.213 to +0.270 ns, 182 over
+     - +0.130 to +0.251 ns, 199 over
+     - +0.015 to +0.017 ns
+     - -0.016 to -0.014 ns
+     - 3.059 to 2.264 ns, mean 3.765 ns
+   * - typical
+     - after
+     - -0.014 to +0.022 ns
+     - -0.011 to +0.023 ns
+     - +0.015 to +0.017 ns
+     - -0.016 to -0.014 ns
+     - 3.059 to 4.440 ns
+   * - fast
+     - before
+     - +0.152 to +0.230 ns, 182 over
+     - +0.050 to +0.179 ns, 198 over
+     - -0.160 to -0.020 ns, 89 over
+     - +0.018 to +0.140 ns, 89 over
+     - 2.072 to 1.528 ns, mean 2.490 ns
+   * - fast
+     - after
+     - -0.002 to +0.007 ns
+     - -0.075 to +0.012 ns
+     - +0.008 to +0.010 ns
+     - -0.009 to -0.007 ns
+     - 1.994 to 3.108 ns
+
+The views before are the hand-off copies (``build/handoff/spf_top``). The views after
+were written by the changed script outside make, into ``build/h10b/views``, one thread
+and about 18 s a corner. The ``axi_clk`` arcs passed before and after.
+
+One check is still over. ``scan_in[17]`` is 0.052 ns above sign-off for setup at the slow
+corner, and ``stub_data[17]`` is next at +0.049 ns. The port net of ``scan_in[17]``
+carries 0.117 pF. Sign-off drives it through ``sg13g2_buf_4``, whose edge reaches the
+first buffer (``wire12693``) with 0.205 ns of slew, while the view is characterized with
+an ideal edge at the port, which arrives there with 0.037 ns. That buffer takes 0.224 ns
+in the first case and 0.141 ns in the second. A check arc of the view is a single value
+and cannot follow the driving edge. For the same reason sign-off's mean arrival of
+``axi_clk`` at the slow corner (6.010 ns) lies 0.039 ns above the view's latest sink
+(5.971 ns), since sign-off drives the clock port too.
+
+``make top-abstract`` passes sign-off's parasitics folder of the top
+(``build/signoff/spf_top/parasitics``) and counts its three SPEF files into its key, so
+the top's views now follow its sign-off, and ``make signoff`` writes them after it.
+
+The partition's views have the first two causes and were not changed. They are written
+from the partition's own nominal extraction with nominal check arcs. Checked in the same
+hand-off (``build/handoff/spf_sector``), they show outputs +0.137 to +0.209 ns above
+sign-off for setup and inputs up to +0.293 ns above it for hold at the slow corner.
+Reading the partition's SPEF from sign-off and taking the check arcs from a derated model in ``flow/scripts/sector_abstract.tcl`` should bring them within
+the tolerance in the same way, but that was not tried. The top's sign-off reads the
+partition's views, so the top would have to be signed off and its views written again
+after such a change.
+
+Not checked in this run: the ``shift`` mode, the script's branch for a database without
+detailed wires, and any reader of the chip's tools on the new views.

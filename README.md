@@ -74,9 +74,10 @@ Open:
   single-thread rounds; the router's leftover shorts lie where the aligner inputs'
   buffers, hold cells and input registers crowd under the stub pins (record
   `top-closure`).
-- The Liberty views against sign-off (`signoff/pending`, record `handoff-views`), and
-  the integration notes' tables, which still give the figures of runs `top-t1` and
-  `sector-eco2`.
+- The Liberty views against sign-off (`signoff/pending`, record `handoff-views`): the
+  top's views, now timed on sign-off's parasitics with derated check arcs, agree within
+  0.05 ns but for one port by 2 ps; the partition's views, which the top was built and
+  signed off with, are still up to 0.29 ns optimistic.
 
 ## Layout of the repository
 
