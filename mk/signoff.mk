@@ -67,9 +67,10 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build_sector,$(MAKE) --no-print-directory sector-eco sector-abstract)
-	$(call signoff_step,build_top,$(MAKE) --no-print-directory top-eco)
-	$(call signoff_step,spf_sector,signoff run signoff/spf_sector.toml -j $(NUM_CORES))
-	$(call signoff_verdict,spf_sector)
+	@$(MAKE) --no-print-directory signoff-sector SIGNOFF_SUMMARY=$(SIGNOFF_LOGS)/summary_sector.txt \
+	  > $(SIGNOFF_LOGS)/spf_sector.console 2>&1 & sector=$$!; \
+	  $(MAKE) --no-print-directory signoff-build-top SIGNOFF_SUMMARY=$(SIGNOFF_LOGS)/summary_top.txt; \
+	  wait $$sector; cat $(SIGNOFF_LOGS)/summary_top.txt $(SIGNOFF_LOGS)/summary_sector.txt >> $(SIGNOFF_SUMMARY)
 	$(call signoff_step,spf_top,signoff run signoff/spf_top.toml -j $(NUM_CORES))
 	$(call signoff_verdict,spf_top)
 	$(call signoff_step,top_views,$(MAKE) --no-print-directory top-abstract)
@@ -85,6 +86,18 @@ signoff:
 	@cat $(SIGNOFF_SUMMARY)
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "signoff: $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) steps failed"; exit 1; fi
 	@echo "signoff: every step passed"
+
+# The partition's sign-off needs only the partition, so it runs beside the
+# top's build, which takes hours longer; each writes a summary of its own,
+# joined when both have ended, and the partition's console goes to a file.
+.PHONY: signoff-sector signoff-build-top
+signoff-sector:
+	@rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_step,spf_sector,signoff run signoff/spf_sector.toml -j $(NUM_CORES))
+	$(call signoff_verdict,spf_sector)
+signoff-build-top:
+	@rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_step,build_top,$(MAKE) --no-print-directory top-eco)
 
 # Bad inputs of the own measures
 # Each must make its measure fail with the message given. The databases and
