@@ -7,7 +7,10 @@
 # its abstract, which must not be older than that database. Netlist,
 # parasitics and constraints are sign-off's own, and sign-off must have read
 # the same database. Every missing or stale view is named, and the target
-# then fails.
+# then fails. The partition's Liberty comes from its hand-off views (fifth
+# argument), which time sign-off's parasitics and must not be older than them
+# either. The top was built with the partition's build views, which its
+# sign-off must have read.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
@@ -23,15 +26,19 @@ define handoff_level
 	@failed=0; odb=$(2)/6_final.odb; gds=$(2)/6_final.gds; out=$(3); level=$(HANDOFF)/$(1); \
 	fail() { echo "handoff: FAIL $$*"; failed=$$((failed + 1)); }; \
 	take() { if [ -f $$1 ]; then cp $$1 $$2 && echo "handoff: $$2"; else fail "no $$1"; fi; }; \
+	fresh() { local view=$$1 copy=$$2; shift 2; for input in "$$@"; do \
+	  if [ -f $$view ] && [ $$view -ot $$input ]; then fail "$$view is older than $$input"; return; fi; done; \
+	  take $$view $$copy; }; \
 	if [ ! -f $$odb ] || [ ! -f $$gds ]; then echo "handoff: FAIL no final database or GDS in $(2)"; exit 1; fi; \
 	for input in $$odb $$gds $(4); do \
 	  grep -q "$$(sha256sum < $$input | cut -c1-64)" $$out/report.json 2>/dev/null || \
 	    fail "sign-off's run in $$out did not read $$input as it is now"; \
 	done; \
 	take $$gds $$level/$(1).gds; \
-	for view in $(1).lef $(1)_slow.lib $(1)_typ.lib $(1)_fast.lib; do \
-	  if [ -f $(2)/$$view ] && [ $(2)/$$view -ot $$odb ]; then fail "$(2)/$$view is older than $$odb"; \
-	  else take $(2)/$$view $$level/$$view; fi; \
+	fresh $(2)/$(1).lef $$level/$(1).lef $$odb; \
+	for view in slow typ fast; do \
+	  fresh $(or $(5),$(2))/$(1)_$$view.lib $$level/$(1)_$$view.lib $$odb \
+	    $(if $(5),$(addprefix $$out/parasitics/,$(addsuffix .spef,$(HANDOFF_CORNERS)))); \
 	done; \
 	if ODB=$$odb PIN_ORDER=$$level/$(1)_pins.txt openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/pin_order.tcl \
 	  > $$level/pin_order.log 2>&1; then grep '^pin_order:' $$level/pin_order.log; rm $$level/pin_order.log; \
@@ -53,7 +60,7 @@ endef
 handoff:
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	$(call handoff_level,spf_sector,$(SECTOR_ECO_RESULTS),$(SECTOR_OUT))
+	$(call handoff_level,spf_sector,$(SECTOR_ECO_RESULTS),$(SECTOR_OUT),,$(SECTOR_HANDOFF_VIEWS))
 	$(call handoff_level,spf_top,$(TOP_LAYOUT),$(TOP_OUT),$(addprefix $(SECTOR_ECO_RESULTS)/spf_sector,.lef _slow.lib _typ.lib _fast.lib))
 	cp doc/rebank.rst $(HANDOFF)/rebank.rst
 	@if [ -f $(HANDOFF)/faults.txt ]; then cat $(HANDOFF)/faults.txt; exit 1; fi

@@ -90,11 +90,13 @@ signoff:
 # The partition's sign-off needs only the partition, so it runs beside the
 # top's build, which takes hours longer; each writes a summary of its own,
 # joined when both have ended, and the partition's console goes to a file.
+# The partition's hand-off views time sign-off's parasitics, so they follow it.
 .PHONY: signoff-sector signoff-build-top
 signoff-sector:
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,spf_sector,signoff run signoff/spf_sector.toml -j $(NUM_CORES))
 	$(call signoff_verdict,spf_sector)
+	$(call signoff_step,sector_views,$(MAKE) --no-print-directory sector-handoff-views)
 signoff-build-top:
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build_top,$(MAKE) --no-print-directory top-eco)

@@ -7,7 +7,8 @@
 # extraction of the same database, so the top's sign-off comes first. The
 # partition's views are part of the key, so they come first too.
 TOP_SIGNOFF_SPEF := $(addprefix $(TOP_OUT)/parasitics/,$(addsuffix .spef,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C))
-$(eval $(call content_key,abstract,$(TOP_KEYS)/eco.key flow/scripts/top_abstract.tcl flow/scripts/pin_order.tcl constraints/spf_top.sdc \
+$(eval $(call content_key,abstract,$(TOP_KEYS)/eco.key flow/scripts/top_abstract.tcl flow/scripts/signoff_model.tcl \
+  flow/scripts/pin_order.tcl constraints/spf_top.sdc \
   $(SECTOR_VIEWS) $(TOP_VIEWS)/spf_sector_typ.lib $(TOP_SIGNOFF_SPEF),$(TOP_KEYS)))
 $(TOP_KEYS)/abstract.key: $(TOP_VIEWS)/spf_sector.lef
 

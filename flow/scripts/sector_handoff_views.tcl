@@ -1,0 +1,49 @@
+# Sector hand-off views
+
+# VIEW is slow, typ or fast. Each corner is written in a session of its own,
+# because with several corners loaded every model gets the slow
+# clock-to-output.
+set view $::env(VIEW)
+set results $::env(RESULTS)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Find sign-off's parasitics of the corner
+set corners {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $corners $view]} {
+  error "sector_handoff_views: VIEW must be slow, typ or fast, not $view"
+}
+lassign [dict get $corners $view] corner banks
+if {![info exists ::env(SIGNOFF_PARASITICS)]} {
+  error "sector_handoff_views: SIGNOFF_PARASITICS is not set"
+}
+set spef $::env(SIGNOFF_PARASITICS)/$corner.spef
+if {![file readable $spef]} {
+  error "sector_handoff_views: no sign-off parasitics $spef"
+}
+
+# Read the corner's libraries and the partition
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+read_liberty ${sram}_$banks.lib
+read_db $::env(ODB)
+puts "sector_handoff_views: read $::env(ODB) for $view"
+file mkdir $results
+
+# Time the partition on sign-off's wires
+# The views use the view mode of the constraints, without a driving cell,
+# and propagate the built tree, so the arcs carry the partition's clock
+# latency. Sign-off scales the capacitance of its extraction per corner.
+set ::env(SPF_MODE) view
+read_sdc $::env(SDC_FILE)
+puts "sector_handoff_views: reading $spef"
+read_spef $spef
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+# Write the model
+source [file join [file dirname [info script]] signoff_model.tcl]
+write_signoff_model $results/spf_sector_$view.lib spf_sector $view sector_handoff_views
