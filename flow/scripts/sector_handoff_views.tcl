@@ -33,17 +33,21 @@ read_db $::env(ODB)
 puts "sector_handoff_views: read $::env(ODB) for $view"
 file mkdir $results
 
-# Time the partition on sign-off's wires
-# The views use the view mode of the constraints, without a driving cell,
-# and propagate the built tree, so the arcs carry the partition's clock
-# latency. Sign-off scales the capacitance of its extraction per corner.
+# Read sign-off's wires and the input slews under its driver
+# The views have no driving cell, because write_timing_model would count its
+# delay into every arc. The inputs get the driver's slews instead, since the
+# 0.33 ns edge that it gives the clock pin at the slow corner slows the first
+# clock buffer. Sign-off scales the capacitance of its extraction per corner.
+source [file join [file dirname [info script]] signoff_model.tcl]
+set slews [read_wires_with_input_slews $spef $::env(SDC_FILE) sector_handoff_views]
+
+# Time the partition in view mode
+# Propagating the built tree puts the partition's clock latency in the arcs.
 set ::env(SPF_MODE) view
 read_sdc $::env(SDC_FILE)
-puts "sector_handoff_views: reading $spef"
-read_spef $spef
+set_input_slews $slews
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Write the model
-source [file join [file dirname [info script]] signoff_model.tcl]
 write_signoff_model $results/spf_sector_$view.lib spf_sector $view sector_handoff_views

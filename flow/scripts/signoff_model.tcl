@@ -21,6 +21,64 @@ proc plain_dividers {names pin} {
   return $pin
 }
 
+# Read the wires and the input slews under the constraints' driver
+# Call this in place of read_spef, before any constraints are read. A driving
+# cell can't be unset and outranks set_input_transition, so once the slews
+# are read the timer is cleared, which drops the wires too, and the wires are
+# read again.
+proc read_wires_with_input_slews {spef sdc tag} {
+  if {[llength [all_clocks]] > 0} {
+    error "$tag: constraints read before the input slews"
+  }
+  puts "$tag: reading $spef"
+  read_spef $spef
+
+  # Drive every input with the constraints' cell
+  set file [open $sdc]
+  set drivers [regexp -all -inline -line {^\s*set_driving_cell -lib_cell (\S+) -pin (\S+) } [read $file]]
+  close $file
+  if {[llength $drivers] != 3} {
+    error "$tag: no single set_driving_cell in $sdc"
+  }
+  lassign $drivers match cell pin
+  set_driving_cell -lib_cell $cell -pin $pin [all_inputs]
+
+  # Read the slews
+  set slews [dict create]
+  set missing {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set rise [get_property $port slew_max_rise]
+    set fall [get_property $port slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall] || $rise <= 0 || $fall <= 0} {
+      lappend missing $name
+    } else {
+      dict set slews $name [list $rise $fall]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "$tag: no slew from $cell at [llength $missing] inputs: [join $missing {, }]"
+  }
+  set rises [lsort -real [lmap {name edges} $slews {lindex $edges 0}]]
+  set falls [lsort -real [lmap {name edges} $slews {lindex $edges 1}]]
+  puts [format "%s: %s slews at %d inputs, rise %.3f to %.3f ns, fall %.3f to %.3f ns" $tag $cell [dict size $slews] \
+    [lindex $rises 0] [lindex $rises end] [lindex $falls 0] [lindex $falls end]]
+
+  # Drop the driver and read the wires again
+  sta::clear_sta
+  read_spef $spef
+  return $slews
+}
+
+# Give every input its measured slew
+proc set_input_slews {slews} {
+  foreach port [all_inputs] {
+    lassign [dict get $slews [get_full_name $port]] rise fall
+    set_input_transition -rise $rise $port
+    set_input_transition -fall $fall $port
+  }
+}
+
 # Write one corner's model of the timed design
 # The model of CELL at VIEW goes to LIB, and only once it is whole, so that a
 # failed session leaves no model behind. The files on the way go beside it
@@ -30,10 +88,10 @@ proc write_signoff_model {lib cell view tag} {
   file delete $lib
 
   # Write the nominal model
-  # Nothing is timed before this model. A timing report ahead of
-  # write_timing_model left the output load in the clock-to-output arcs,
-  # which then counted it twice (0.05 ns on the top's pair_last at the slow
-  # corner).
+  # Nothing is timed under the model's constraints before this model. A
+  # timing report ahead of write_timing_model left the output load in the
+  # clock-to-output arcs, which then counted it twice (0.05 ns on the top's
+  # pair_last at the slow corner).
   set nominal ${work}_nominal.lib
   write_timing_model -library_name ${cell}_$view -cell_name $cell $nominal
 

@@ -39,6 +39,32 @@ if {$view eq "lef"} {
   exit
 }
 
+# Find whether the top is routed
+# The choice follows the database's content, not its name.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# Read sign-off's wires and the input slews under its driver
+# A routed top is timed on sign-off's extraction of the corner, because the
+# kit's extraction rules are nominal and sign-off scales the capacitance per
+# corner. The inputs get the slews that the driving cell gives them there.
+source [file join [file dirname [info script]] signoff_model.tcl]
+if {$routed} {
+  if {![info exists ::env(SIGNOFF_PARASITICS)]} {
+    error "top_abstract: SIGNOFF_PARASITICS is not set"
+  }
+  set spef $::env(SIGNOFF_PARASITICS)/$corner.spef
+  if {![file readable $spef]} {
+    error "top_abstract: no sign-off parasitics $spef"
+  }
+  set slews [read_wires_with_input_slews $spef $::env(SDC_FILE) top_abstract]
+}
+
 # Copy the constraints without the driving cell
 # The top's SDC has no view mode, so the views use func mode. The driving
 # cell is taken out of a copy, because write_timing_model would count its
@@ -60,29 +86,11 @@ puts "top_abstract: $::env(SDC_FILE) without its driving cell in $sdc"
 set ::env(SPF_MODE) func
 read_sdc $sdc
 source $platform/setRC.tcl
-
-# Read sign-off's wires or estimate from placement
-# The choice follows the database's content, not its name. A routed top is
-# timed on sign-off's extraction of the corner, because the kit's extraction
-# rules are nominal and sign-off scales the capacitance per corner.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
 if {$routed} {
-  if {![info exists ::env(SIGNOFF_PARASITICS)]} {
-    error "top_abstract: SIGNOFF_PARASITICS is not set"
-  }
-  set spef $::env(SIGNOFF_PARASITICS)/$corner.spef
-  if {![file readable $spef]} {
-    error "top_abstract: no sign-off parasitics $spef"
-  }
-  puts "top_abstract: reading $spef"
-  read_spef $spef
+  set_input_slews $slews
 } else {
+  # Estimate the wires from placement
+  # Without wires the inputs keep ideal edges.
   puts "top_abstract: no detailed wires, estimating from placement"
   estimate_parasitics -placement
 }
@@ -95,5 +103,4 @@ if {![string match {[123]_*} [file tail $::env(ODB)]]} {
 set_clock_latency -source 0 [all_clocks]
 
 # Write the model
-source [file join [file dirname [info script]] signoff_model.tcl]
 write_signoff_model $results/spf_top_$view.lib spf_top $view top_abstract
