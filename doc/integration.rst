@@ -338,9 +338,10 @@ when an abstract is older than its database, or when sign-off read another datab
      - the level's abstract. The top's supply pins are its TopMetal1 straps.
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - the level's abstract, one corner a session, in ``func`` mode without a driving
-       cell on the ports. The top's views are timed on sign-off's parasitics of the
-       corner, after its sign-off.
+     - the level's final database after its sign-off, one corner a session, timed on
+       sign-off's parasitics of the corner. Each input has the slew that the
+       specification's driver (``sg13g2_buf_4``) gives it there, with no driver delay
+       in the arcs.
    * - Pin order
      - ``LEVEL_pins.txt``
      - ``flow/scripts/pin_order.tcl`` on the final database
@@ -369,19 +370,20 @@ Note these limits of the views:
   ``s_axi_rdata[0]``.
 * The SRAM models of the fast Liberty view are the kit's ``fast_1p32V_m55C``, under
   cells at -40 C.
-* The top's Liberty views time sign-off's parasitics of each corner. Their setup and
-  hold arcs carry sign-off's 5% on-chip variation, and their clock-to-output arcs are
-  nominal, because your timer derates those itself.
-* The partition's Liberty views are nominal. They time the partition's own extraction
-  without the derate, and against sign-off they are optimistic, as the table shows.
+* The Liberty views' setup and hold arcs carry sign-off's 5% on-chip variation, and
+  their clock-to-output arcs are nominal, because your timer derates those itself.
+* The Liberty views are characterized at the specification's input drive. A driver
+  with a slower edge on a clock port lengthens the level's clock tree beyond the
+  views' clock arcs.
 
 ``make liberty-check`` times each Liberty view in a wrapper under sign-off's own
 constraints and compares every port's slack with sign-off's on the same database. The
 tolerance is 0.05 ns. The reset ports of the top are left out, because sign-off bounds
 them by ``set_max_delay`` alone. The differences below, model minus sign-off, are from
-the views of ``top-t3h`` (647 port checks) and ``sector-pb-eco3`` (547 port checks).
+the top's views of ``top-t3h`` (647 port checks), written before the input slews were
+added, and the partition's hand-off views of ``release-1.0`` (547 port checks).
 
-.. list-table:: Liberty views against sign-off, runs ``top-t3h`` and ``sector-pb-eco3``
+.. list-table:: Liberty views against sign-off, runs ``top-t3h`` and ``release-1.0``
    :header-rows: 1
 
    * - Level
@@ -410,35 +412,40 @@ the views of ``top-t3h`` (647 port checks) and ``sector-pb-eco3`` (547 port chec
      - -0.009 to -0.007 ns
    * - ``spf_sector``
      - slow
-     - +0.038 to +0.258 ns
-     - +0.179 to +0.293 ns
-     - +0.137 to +0.209 ns
-     - -0.180 to -0.124 ns
+     - +0.036 to +0.039 ns
+     - -0.043 to -0.034 ns
+     - -0.043 to -0.041 ns
+     - +0.037 to +0.039 ns
    * - ``spf_sector``
      - typical
-     - +0.079 to +0.145 ns
-     - +0.096 to +0.125 ns
-     - +0.011 to +0.024 ns
-     - -0.021 to -0.010 ns
+     - +0.033 to +0.035 ns
+     - -0.039 to -0.035 ns
+     - -0.039 to -0.037 ns
+     - +0.033 to +0.036 ns
    * - ``spf_sector``
      - fast
-     - +0.054 to +0.125 ns
-     - +0.022 to +0.091 ns
-     - -0.062 to -0.038 ns
-     - +0.034 to +0.056 ns
+     - +0.024 to +0.031 ns
+     - -0.034 to -0.027 ns
+     - -0.034 to -0.027 ns
+     - +0.024 to +0.031 ns
 
 The top's views agree with sign-off within the tolerance except at one port:
-``scan_in[17]`` reads 0.052 ns more setup slack at the slow corner, because a check arc
-cannot follow the edge of the driving cell on its long port net. When you time the block
-by its Liberty views, add 0.052 ns of setup margin at the slow corner. An input's hold
+``scan_in[17]`` reads 0.052 ns more setup slack at the slow corner, because those views
+had an ideal edge at every input, while the driving cell's edge on its long port net is
+slow. When you time the block by the views of ``top-t3h``, add 0.052 ns of setup margin
+at the slow corner. The views are now written with each input's slew, which took the
+partition's slow view from 373 figures over the tolerance to none, but no top has been
+checked that way yet. An input's hold
 below sign-off (-0.075 ns at the fast corner on ``s_axi_arvalid``) is pessimistic.
 
 Partition abstract
 ------------------
 
 ``spf_sector`` is hardened once and placed four times (``u_sector0`` to
-``u_sector3``). Its views in ``build/handoff/spf_sector/`` are what the top was built
-and signed off with. Its outline is 1,570 um by 1,400 um, with 213 pins on the north
+``u_sector3``). Its LEF in ``build/handoff/spf_sector/`` is the one the top was built
+and signed off with. Its Liberty views there are written after the partition's sign-off,
+as described above; the top was built with a nominal set written before it (below).
+Its outline is 1,570 um by 1,400 um, with 213 pins on the north
 edge and 80 on the south edge, all on Metal2, and supply pins on Metal5.
 
 The LEF obstructs Metal1 to Metal3 over the whole partition. Its Metal5 obstruction
@@ -447,11 +454,13 @@ short of the north edge and 100 um short of the south edge. Inside those bands i
 only the partition's supply straps and each signal segment or via landing that the
 router left there, grown by 0.6 um, so the top can route over them.
 
-The abstract also writes ``spf_sector_CORNER_latency.txt``, the mean clock arrival over
-the partition's registers, and the top's tree is balanced to it. The partition's
-Liberty views have the same limits as the top's. Against sign-off of
-``sector-pb-eco3`` at the slow corner they are optimistic by up to 0.293 ns at the
-inputs and 0.209 ns at the outputs (``make liberty-check``, table above), so the top's
-own sign-off on paths into and out of the partitions is an estimate. The flat timing
-across both levels (``make measure-flat-timing``) covers those paths with each level's
-netlist and parasitics.
+The top is built with the partition's build views, written right after the
+partition's ECO from its own nominal extraction, without the derate and with ideal
+input edges. The abstract also writes ``spf_sector_CORNER_latency.txt``, the mean clock
+arrival over the partition's registers, and the top's tree is balanced to it. Against
+sign-off of ``release-1.0`` those build views are optimistic by up to 0.319 ns at the
+slow corner (510 of 547 figures over the tolerance), and their mean arrivals (2.492,
+1.652 and 1.185 ns) lie under sign-off's (2.853, 1.815 and 1.245 ns). The top's own
+sign-off on paths into and out of the partitions is therefore an estimate, and the flat
+timing across both levels (``make measure-flat-timing``) covers those paths with each
+level's netlist and parasitics.

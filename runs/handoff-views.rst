@@ -279,3 +279,70 @@ after such a change.
 
 Not checked in this run: the ``shift`` mode, the script's branch for a database without
 detailed wires, and any reader of the chip's tools on the new views.
+
+Partition views on sign-off's parasitics, run ``release-1.0``
+-------------------------------------------------------------
+
+The partition's views for chip integration are now a set of their own, written by
+``make sector-handoff-views`` (``flow/scripts/sector_handoff_views.tcl``) after the
+partition's sign-off, from its final database and sign-off's SPEF of each corner, one
+corner a session. The build views that the top is placed, balanced and repaired with
+stay as they were, since their content is part of the top's keys. The model writer of
+the top's views moved into ``flow/scripts/signoff_model.tcl``, which both scripts
+source. Run on the placed top of ``release-1.0``, the old and the moved top script
+wrote byte-identical views at all three corners.
+
+The first partition views read back only 15,808 of 292,078 derated delays. OpenSTA's
+``write_sdf`` escapes the hierarchy dividers of a database with modules, and
+``read_sdf`` then finds no instance inside a module, so most check arcs stayed nominal.
+The writer now restores the names from the database and stops unless every delay is
+read back (a copy without the fix stopped with ``276270 of 292078 delays not read
+back``). The top has no modules, so its SDF is unchanged.
+
+At the slow corner every port was then still off by about the same amount. The views
+saw ideal input edges, while sign-off drives each input with ``sg13g2_buf_4``, whose
+0.33 ns edge on the partition's clock net slows the first clock buffer. Each input now
+gets the slew that the driver gives it on sign-off's wires, as ``set_input_transition``
+with no driver delay in the arcs. A driving cell cannot be unset and outranks an input
+transition, so the script reads the slews, clears the timer and reads the wires again.
+The top's views use the same step, whose routed branch has not run yet.
+
+The Liberty check (``scripts/liberty_check.tcl`` with the recipe's settings) on the
+partition of ``release-1.0``, 547 port checks a corner, tolerance 0.05 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Build views: over, worst
+     - Sign-off's parasitics: over, worst
+     - With the input slews: over, worst
+   * - slow
+     - 510, +0.319 ns (``in_data[98]`` hold)
+     - 373, +0.100 ns (``cfg_ack`` setup)
+     - 0, -0.043 ns (``cfg_busy`` hold)
+   * - typical
+     - 347, +0.154 ns (``in_data[97]`` hold)
+     - 0, +0.037 ns (``cfg_ack`` setup)
+     - 0, -0.039 ns (``out_valid`` setup)
+   * - fast
+     - 283, +0.135 ns (``in_data[97]`` hold)
+     - 0, +0.006 ns (``cfg_ack`` setup)
+     - 0, -0.034 ns (``out_valid`` setup)
+
+The clock tree arcs of the slow view span 2.115 to 3.432 ns, around sign-off's mean
+arrival of 2.853 ns. Every port now shows one offset of about 0.04 ns, as if the
+model's clock came late, so input setup and output hold are 0.036 to 0.039 ns
+optimistic at the slow corner. The check drives the model's clock pin, a lumped 0.2 pF,
+with ``sg13g2_buf_4``, which gives 0.235 ns at the slow corner against 0.195 ns into the
+real RC net, and the derated gap matches that offset. A timer of the chip will see the
+same lumped pin. That explanation was measured in separate sessions and no fix was
+tried.
+
+A copy of the constraints whose driver names the buffer's input pin made the script
+stop with ``no slew from sg13g2_buf_4 at 187 inputs``. ``make handoff`` fails when a
+hand-off view is older than sign-off's SPEF, and takes the partition's Liberty from
+``build/spf_sector/handoff_views``.
+
+Not run: the top's routed branch with the input slews (no routed top of ``release-1.0``
+existed yet), the ``shift`` mode, and any reader of the chip's tools on the new views.

@@ -516,3 +516,25 @@ design area (standard cells and macros inside the level's core).
      - 0 (router), DRC clean
      - 1,202,532 (sign-off cell area)
      - ``sector-closure``
+   * - ``release-1.0``
+     - ``spf_sector``
+     - ``make signoff`` from a clean checkout, 14 threads; whole sign-off, SIGNOFF PASS,
+       and PASS with ``--release``
+     - +0.201 (sign-off)
+     - 0.0
+     - +0.046 (sign-off, fast)
+     - not recorded
+     - 0 (router), DRC clean
+     - 1,202,532 (sign-off cell area)
+     - ``release-1.0``
+   * - ``release-1.0``
+     - ``spf_top``
+     - same run, on its partition's build views; detailed routing under way when
+       recorded
+     - +0.052 (repair at placement)
+     - 0.0
+     - not reported
+     - 0, without ``-allow_congestion``
+     - not finished
+     - not recorded
+     - ``release-1.0``

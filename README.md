@@ -13,9 +13,10 @@ readout buffer on two single-port 512x64 macros, 18 SRAM macros in all.
 Both levels are signed off: the partition `spf_sector` in run `sector-pb-eco3`, and the
 top `spf_top`, built on that partition's views, in run `top-t3h` (`SIGNOFF PASS`, 30
 checks). Those results come from the committed flow's stages, with the top's last ECO
-round run by hand. Release 1.0, one `make signoff` from a clean checkout, has not
-ended yet, so **release 1.0 is not signed off**; the partition alone closes so (run
-`sector-make`). The open items are listed below and in `signoff/pending`.
+round run by hand. Release 1.0, one `make signoff` from a clean checkout (run
+`release-1.0`, record `release-1.0`), has signed off the partition, with the release
+bars too, but its top had not ended, so **release 1.0 is not signed off**. The open
+items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -44,6 +45,8 @@ ended yet, so **release 1.0 is not signed off**; the partition alone closes so (
 | Partition slew, capacitance and clock slew | within limits | none over | sign-off, `sector-pb-eco3` | `68c7f05` |
 | Partition DRC, LVS, antennas, IR, clocks | clean | pass | sign-off, `sector-pb-eco3` | `68c7f05` |
 | Partition from `make` in a clean checkout | `SIGNOFF PASS` | pass: setup +0.201 ns, hold +0.046 ns | sign-off, `sector-make`, record `sector-closure` | `aaeb7f6` |
+| Partition in release 1.0 | `SIGNOFF PASS`, release bars | pass, 29 checks, and pass with `--release` | sign-off, `release-1.0` | `80d978d` |
+| Partition's Liberty views against sign-off | within 0.05 ns | 0 of 547 port figures over at each corner, worst 0.043 ns | `make liberty-check`'s script, `release-1.0` | `f4bb16a` |
 
 The latency and workload figures are measured by the testbench at the ports: the
 bench counts cycles from the stub and window inputs to the pair outputs. The lookup
@@ -65,19 +68,23 @@ wires with values fitted to sign-off's extraction (record `parasitics`).
 
 Open:
 
-- Release 1.0: one `make signoff` from a clean checkout that rebuilds both levels. The
-  top's result `top-t3h` comes from hand-run stages of the committed flow (the top's
-  detailed routing from its global route, and one hold ECO round on sign-off's
-  extraction), not from `make top-eco`'s two rounds, which have not been run whole.
-  Flat hold across the levels passes by 7 ps and the bridge's balance by 5 ps.
+- Release 1.0: run `release-1.0`, one `make signoff` from a clean checkout, rebuilt the
+  partition and signed it off, but its top was still in `make top-eco` when this
+  record was written (record `release-1.0`). The top's signed-off result `top-t3h`
+  comes from hand-run stages of the committed flow, not from `make top-eco`'s two
+  rounds, which have not been run whole. Flat hold across the levels passes by 7 ps
+  and the bridge's balance by 5 ps in `top-t3h`.
 - The top's detailed routing takes about three hours on 8 threads, most of it in
   single-thread rounds; the router's leftover shorts lie where the aligner inputs'
   buffers, hold cells and input registers crowd under the stub pins (record
   `top-closure`).
 - The Liberty views against sign-off (`signoff/pending`, record `handoff-views`): the
-  top's views, now timed on sign-off's parasitics with derated check arcs, agree within
-  0.05 ns but for one port by 2 ps; the partition's views, which the top was built and
-  signed off with, are still up to 0.29 ns optimistic.
+  partition's hand-off views agree within 0.05 ns at every port and corner; the top's
+  views of `top-t3h` miss by 2 ps at one port, and the top's views with the input
+  slews that cleared the partition have not been checked on a routed top. The top is
+  built with the partition's nominal build views, up to 0.32 ns optimistic, so its own
+  sign-off on paths across the partitions' pins is an estimate that flat timing
+  covers.
 
 ## Layout of the repository
 
