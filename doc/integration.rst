@@ -433,9 +433,9 @@ The top's views agree with sign-off within the tolerance except at one port:
 ``scan_in[17]`` reads 0.052 ns more setup slack at the slow corner, because those views
 had an ideal edge at every input, while the driving cell's edge on its long port net is
 slow. When you time the block by the views of ``top-t3h``, add 0.052 ns of setup margin
-at the slow corner. The views are now written with each input's slew, which took the
-partition's slow view from 373 figures over the tolerance to none, but no top has been
-checked that way yet. An input's hold
+at the slow corner. The views are now written with each input's slew. On the routed top
+of ``release-1.0`` before its ECO rounds, those views came within the tolerance at
+every port and corner, with ``scan_in[17]`` at -0.016 ns (record ``handoff-views``). An input's hold
 below sign-off (-0.075 ns at the fast corner on ``s_axi_arvalid``) is pessimistic.
 
 Partition abstract

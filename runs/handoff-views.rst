@@ -346,3 +346,55 @@ hand-off view is older than sign-off's SPEF, and takes the partition's Liberty f
 
 Not run: the top's routed branch with the input slews (no routed top of ``release-1.0``
 existed yet), the ``shift`` mode, and any reader of the chip's tools on the new views.
+
+Top views with the input slews, routed base of ``release-1.0``
+---------------------------------------------------------------
+
+The top's routed branch with the input slews first ran on the routed top of
+``release-1.0`` before its ECO rounds (variant ``base``), in a clean clone at
+``c6754fa``. Sign-off timed that database on its own (``--only
+parasitics,slack,clocks``, 2 min 24 s; ``clocks`` is needed, since the Liberty check
+reads the mean clock arrival from it). Before the ECO it read setup -0.217 ns at the
+slow corner (5 endpoints) and hold -0.044 ns at the fast one (6 endpoints), which the
+ECO rounds are there to repair. The script found the driver's slews at 221 inputs (0.028
+to 0.263 ns rising at the slow corner) and read back all 132,627 derated delays.
+
+.. list-table:: Top views against sign-off, base of ``release-1.0`` (model minus sign-off)
+   :header-rows: 1
+
+   * - Corner
+     - Over 0.05 ns
+     - Input setup
+     - Input hold
+     - Outputs
+     - ``core_clk`` tree, sign-off's mean
+   * - slow
+     - 0 of 647
+     - -0.016 to +0.001 ns
+     - -0.286 to +0.045 ns
+     - -0.001 to +0.001 ns
+     - 5.014 to 6.822 ns, 6.076 ns
+   * - typical
+     - 0 of 647
+     - -0.015 to +0.001 ns
+     - -0.189 to +0.028 ns
+     - -0.001 to +0.001 ns
+     - 3.088 to 4.434 ns, 3.769 ns
+   * - fast
+     - 0 of 646
+     - -0.015 to 0.000 ns
+     - 0.000 to +0.020 ns
+     - -0.001 to +0.001 ns
+     - 2.009 to 3.101 ns, 2.490 ns
+
+``scan_in[17]`` now reads -0.016 ns for setup at the slow corner. A slow view written on
+the same database without the slews read +0.050 ns there and a 0.03 ns offset at every
+output, so the slews account for both. The hold figures of ``s_axi_wvalid`` (-0.286 ns)
+and ``s_axi_arvalid`` (-0.212 ns) are pessimistic: sign-off reports the endpoint that
+``s_axi_wvalid`` shares with a register under that register's path, and the port's own
+worst is the next one. The fast corner compares 646 checks, because sign-off's fast
+report lists no hold path from ``s_axi_arvalid``.
+
+Not run: the views of the top after its ECO rounds, the ``shift`` mode, the LEF and pin
+order, and ``make top-abstract``, ``make liberty-check`` and ``make handoff`` as
+targets.

@@ -78,13 +78,12 @@ Open:
   single-thread rounds; the router's leftover shorts lie where the aligner inputs'
   buffers, hold cells and input registers crowd under the stub pins (record
   `top-closure`).
-- The Liberty views against sign-off (`signoff/pending`, record `handoff-views`): the
-  partition's hand-off views agree within 0.05 ns at every port and corner; the top's
-  views of `top-t3h` miss by 2 ps at one port, and the top's views with the input
-  slews that cleared the partition have not been checked on a routed top. The top is
-  built with the partition's nominal build views, up to 0.32 ns optimistic, so its own
-  sign-off on paths across the partitions' pins is an estimate that flat timing
-  covers.
+- The Liberty views against sign-off (record `handoff-views`): the partition's hand-off
+  views, and the top's on the routed top of `release-1.0` before its ECO, agree within
+  0.05 ns at every port and corner; the views of `top-t3h` miss by 2 ps at one port. The
+  top is built with the partition's nominal build views, up to 0.32 ns optimistic, so
+  its own sign-off on paths across the partitions' pins is an estimate that flat
+  timing covers.
 
 ## Layout of the repository
 
