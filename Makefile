@@ -263,7 +263,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 TOP_ECO1_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco1
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco
 TOP_LAYOUT := $(TOP_ECO_RESULTS)
-TOP_ECO_SCRIPTS := flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl flow/scripts/eco_place.tcl \
+TOP_ECO_SCRIPTS := flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl flow/scripts/lockup_hold.tcl flow/scripts/eco_place.tcl \
   flow/scripts/macro_pin_buffers.tcl flow/scripts/connect_supplies.tcl flow/scripts/top_route_layers.tcl \
   flow/scripts/kept_buffers.tcl
 $(eval $(call content_key,eco1,$(TOP_KEYS)/final.key $(TOP_ECO_SCRIPTS) signoff/spf_top.toml,$(TOP_KEYS)))

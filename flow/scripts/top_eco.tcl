@@ -89,6 +89,12 @@ if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
   report_worst_slack -min -digits 3
 }
 
+# Delay the lockup latches that miss hold, before any repair
+# The repair's estimates replace sign-off's extraction on the nets it visits.
+set hold_margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 0.05}]
+source [file join [file dirname [info script]] lockup_hold.tcl]
+delay_lockup_hold_misses $hold_margin
+
 # Repair slew and capacitance, then setup with the test ports at their
 # functional values, then hold with them free, as the tree's stage does
 # With TOP_ECO_REPAIR = hold only hold and removal are repaired. The full
@@ -115,7 +121,6 @@ if {$scope in {all timing}} {
 }
 
 # Repair hold, with more margin at the test and reset ports
-set hold_margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 0.05}]
 set port_margin [expr {[info exists ::env(TOP_PORT_HOLD_MARGIN)] ? $::env(TOP_PORT_HOLD_MARGIN) : 0.0}]
 source [file join [file dirname [info script]] top_test_hold.tcl]
 puts "top_eco: repairing $scope"
