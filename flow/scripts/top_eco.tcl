@@ -89,11 +89,11 @@ if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
   report_worst_slack -min -digits 3
 }
 
-# Delay the lockup latches that miss hold, before any repair
+# Find the lockup latches that miss hold, before any repair
 # The repair's estimates replace sign-off's extraction on the nets it visits.
 set hold_margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 0.05}]
 source [file join [file dirname [info script]] lockup_hold.tcl]
-delay_lockup_hold_misses $hold_margin
+set lockups [lockup_hold_misses $hold_margin]
 
 # Repair slew and capacitance, then setup with the test ports at their
 # functional values, then hold with them free, as the tree's stage does
@@ -132,6 +132,7 @@ set_case_analysis 0 $test_ports
 report_worst_slack -max -digits 3
 unset_case_analysis $test_ports
 report_worst_slack -min -digits 3
+delay_lockups $lockups
 
 # Buffer the readout macros' outputs at their pins
 # The flow buffers them at placement; this catches any output whose loads
