@@ -64,13 +64,56 @@ the same clone, once it had been moved forward to ``f4bb16a`` (record
 Top
 ---
 
-The top's stages ran from the partition's build views: synthesis and floorplan by
-05:45, global placement by 05:54, repair and detailed placement by 05:55 (setup
--0.305 ns before the repair and +0.052 ns after), the clock tree by 05:57 and global
-routing by 06:00, with no overflow and without ``-allow_congestion``. Detailed
-routing's first pass reached 0 violations at about 06:37, against 1 h 24 min on 8
-threads for ``top-t3``; the antenna check then found 144 violations and placed 233
-diodes, and the next pass was running.
+The top's stages ran from the partition's build views. Synthesis and floorplan ended by
+05:45, global placement by 05:54, repair and detailed placement by 05:55 (setup -0.305
+ns before the repair and +0.052 ns after), the clock tree by 05:57, and global routing
+by 06:00, with no overflow and without ``-allow_congestion``. Detailed routing took
+1 h 38 min: the first pass reached 0 violations at about 06:37, and three antenna
+rounds placed 233, 19 and 1 diodes for 144, 11 and 1 violations, each pass ending at 0.
+``top-t3`` had taken 2 h 59 min on 8 threads.
+
+Sign-off timed the routed top before its ECO at setup -0.217 ns (slow, 5 endpoints)
+and hold -0.044 ns (fast, 6 endpoints) (record ``handoff-views``). The first ECO round
+(07:41 to 08:14) repaired setup at 6 endpoints and hold at 36 with 26 hold buffers,
+routed 73 nets again and placed 5 diodes. The second (08:14 to 08:21) found one hold
+miss on sign-off's extraction, ``scan_lockup_16_0/D`` at -0.011 ns, added one hold
+buffer elsewhere and routed 2 nets again. The top's sign-off began at 08:21.
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 73 s
+           fail hold/func/fast_1p32V_m40C: -0.010576 ns (at least 0), u_bridge.cfg_req[2]$_DFF_PN0_/Q to scan_lockup_16_0/D; 1 of 9659 endpoints miss, by 0.01058 ns in all
+           fail hold/shift/fast_1p32V_m40C: -0.010545 ns (at least 0), u_bridge.cfg_req[2]$_DFF_PN0_/Q to scan_lockup_16_0/D; 1 of 9659 endpoints miss, by 0.01055 ns in all
+
+The latch closes on the west tap's branch, 0.24 ns after the bridge's flop is
+clocked at the fast corner, and the path is a wire. The ECO's own session read the
+same -0.0106 ns on sign-off's extraction, and ``repair_timing -hold`` then listed the
+endpoint, changed no cell on its path and reported it at +0.069 ns: a trial session
+that ran only the repair on the final database showed the same, so the repair's
+estimate of that net had replaced sign-off's extraction. A third round would have done
+the same.
+
+The ECO now reads each lockup latch's hold slack on sign-off's extraction before any
+repair, and puts an ``sg13g2_dlygate4sd1_1`` at the data pin of each one under the
+margin once the repairs are done (``flow/scripts/lockup_hold.tcl``). Two first forms
+failed: ``insert_buffer`` stopped the ECO's session with a floating-point exception in
+its legalizer, and a cell made in the database ahead of ``repair_timing`` stopped it
+with ``EST-0104`` (inconsistent parasitics state). The step was tried as a third round
+on the release's final top, in a clone of its own (``make -f $FLOW_HOME/Makefile
+FLOW_VARIANT=eco3 run`` with the round's settings, then the final report and GDS): it
+added the one cell, routed 2 nets with 0 violations and 0 antenna violations, and
+sign-off's timing checks on the result passed.
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 58 s
+   PASS  slack        42 of 42 items passed, 59 s
+   PASS  clocks       16 of 16 items passed, 139 s
+
+   setup +0.093 ns (func, slow), hold +0.0505 ns (func and shift, fast)
+
+That trial was timing only, without DRC, LVS or the other checks. The change alters the
+ECO stage's key, so ``make signoff`` runs both ECO rounds again on the kept routed top.
 
 Changes during the run
 ----------------------
