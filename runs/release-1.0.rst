@@ -3,10 +3,28 @@ Release 1.0
 
 Run ``release-1.0`` is ``make signoff NUM_CORES=14`` in a clean clone of commit
 ``80d978d``, started at 04:33 UTC on a machine whose build folder was empty, so every
-stage of both levels ran from the committed files. It rebuilt the partition, signed it
-off beside the top's build, and then built the top. The run had not ended when this
-record was written, so release 1.0 is not signed off. The partition's figures below
-are final, and the top's are those of the stages that had ended.
+stage of both levels ran from the committed files. It ended at 09:51, 5 h 18 min later.
+The partition passed sign-off, with the release bars too. The top failed sign-off's
+``slack`` check by one hold miss of 0.011 ns, which flat timing reads as well, so
+release 1.0 is not signed off. Every other step passed:
+
+.. code-block:: text
+
+   signoff: summary
+   pass build_sector
+   pass build_top
+   pass spf_sector
+   FAIL spf_top
+   pass top_views
+   pass utilization
+   pass channel_width
+   pass ir_total
+   FAIL flat_timing
+   pass level_skew
+   pass bridge_skew
+   pass liberty_check
+   pass scan_shift
+   signoff: 2 steps failed
 
 Partition
 ---------
@@ -15,8 +33,8 @@ The partition's stages took 72 minutes to its views (04:33 to 05:45), and its si
 (``signoff run signoff/spf_sector.toml -j 14``, beside the top's build) took 26 more.
 The ECO's two rounds read the same figures as run ``sector-make`` at four threads
 (-1.533 ns setup and -0.382 ns hold before the first round, 2,009 and 86 nets routed
-again), and sign-off read the same slack, so the partition's flow repeated exactly
-across the two thread counts.
+again), and sign-off read the same slack and cell area. Those figures, not the
+databases, were compared.
 
 .. code-block:: text
 
@@ -77,7 +95,50 @@ and hold -0.044 ns (fast, 6 endpoints) (record ``handoff-views``). The first ECO
 (07:41 to 08:14) repaired setup at 6 endpoints and hold at 36 with 26 hold buffers,
 routed 73 nets again and placed 5 diodes. The second (08:14 to 08:21) found one hold
 miss on sign-off's extraction, ``scan_lockup_16_0/D`` at -0.011 ns, added one hold
-buffer elsewhere and routed 2 nets again. The top's sign-off began at 08:21.
+buffer elsewhere and routed 2 nets again. The top's sign-off (``signoff run signoff/spf_top.toml -j 14``, 08:21 to 09:17) passed
+29 checks, DRC among them (3,392 s, 0 violations), and failed ``slack`` alone:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3392 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL spf_top (not signed off): 29 passed; failed: slack; not applicable: lock, frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``release-1.0``
+     - ``top-t3h``
+   * - Setup, func, slow
+     - +0.093 ns
+     - +0.122 ns
+   * - Hold, func and shift, fast
+     - -0.011 ns (one endpoint)
+     - +0.048 ns
+   * - Placed cells, cell area, utilization
+     - 28,072, 555,128 um2, 83.0%
+     - cell area 555,673 um2
+   * - Power, IR drop
+     - 223.14 mW, 0.059%
+     - 223.28 mW
+   * - Clock latency, slew, port skew
+     - 6.153 ns, 68.3 ps, 0.209 ns
+     - not compared
+   * - Bench: lookups, dropped stubs, seed latency, readout latency
+     - 41 cycles, 0, 8 cycles, 104 cycles
+     - the same
+   * - Lines, branches, mutants, control mutants
+     - 99.5%, 99.0%, 96.7%, 100%
+     - not compared
+
+.. image:: release-1.0_top.png
+   :alt: Routed spf_top of run release-1.0 after its two ECO rounds
+
+The picture is the final database (variant ``eco``), written by ``make top-image`` with
+``TOP_IMAGE_ODB`` set to it.
 
 .. code-block:: text
 
@@ -115,6 +176,36 @@ sign-off's timing checks on the result passed.
 That trial was timing only, without DRC, LVS or the other checks. The change alters the
 ECO stage's key, so ``make signoff`` runs both ECO rounds again on the kept routed top.
 
+Own measures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - ``release-1.0``
+   * - Utilization at the outline
+     - 52.05% (target 52% within 0.5), 62.00% in the final layouts
+   * - Plain channels
+     - 29.76 um each, only the central channel's clock buffers, one diode and fill
+   * - IR drop of both levels
+     - VDD 0.103%, VSS 0.131% (limit 3%)
+   * - Flat timing, func and shift
+     - setup +0.093 ns (slow); hold -0.011 ns (fast), the same lockup latch
+   * - Level skew, pairs across the partition pins
+     - 0.475 ns (slow), 0.327 ns (fast), limit 0.5 ns
+   * - ``axi_clk`` against ``core_clk`` at the bridge
+     - +0.067 ns (slow), +0.030 ns (fast) over 2,717 pairs, limit 0.1 ns
+   * - Liberty views against sign-off
+     - every figure within 0.05 ns, both levels, three corners
+   * - Scan shift
+     - 20 chains, longest 2,676, every bit out as shifted in (747 s)
+
+The level skew's worst pair is a distributor lane register at 5.858 ns and the
+partition's input register ``u_sector1/data_q[102]`` at 6.333 ns. The top's tree is
+balanced to the partition's build views, whose mean arrival (2.492 ns at the slow
+corner) lies 0.361 ns under sign-off's (2.853 ns).
+
 Changes during the run
 ----------------------
 
@@ -122,11 +213,18 @@ At 06:36 the clone was moved forward from ``80d978d`` to ``f4bb16a``, which chan
 only the hand-off views (``mk/handoff.mk``, ``mk/top_views.mk``, ``mk/signoff.mk``, the
 new ``mk/signoff_views.mk`` and the view scripts). None of these enters the key of a
 stage that had run or was running. The make that was running keeps the rules it read
-at its start, and the later steps read the new ones.
+at its start, and the later steps read the new ones, so the hand-off views and the
+Liberty check are the new scripts'. The partition's hand-off views were written by
+``make sector-handoff-views`` in the clone by hand, since the running make had read
+its rules before that target existed.
+
+At 09:52 the clone was moved forward to ``8f28047``, with the lockup step, and
+``make signoff NUM_CORES=14`` started again there. Its keys keep every stage up to the
+top's routed database, and it runs both ECO rounds, both sign-offs and the measures
+again. It had not ended when this record was written.
 
 Not done
 --------
 
-The top's ECO rounds, its sign-off, the own measures after it (utilization, channels,
-IR, flat timing, level skew, bridge skew, Liberty check, scan shift) and the top's
-``--release`` run had not run when this record was written.
+The top's ``--release`` run, since the top did not pass. A whole sign-off of the top
+with the lockup step.

@@ -529,12 +529,12 @@ design area (standard cells and macros inside the level's core).
      - ``release-1.0``
    * - ``release-1.0``
      - ``spf_top``
-     - same run, on its partition's build views; detailed routing under way when
-       recorded
-     - +0.052 (repair at placement)
+     - same run, on its partition's build views; GDS after two ECO rounds; whole
+       sign-off, SIGNOFF FAIL on one hold miss (29 checks passed)
+     - +0.093 (sign-off)
      - 0.0
-     - not reported
+     - -0.011 (sign-off, fast, 1 endpoint)
      - 0, without ``-allow_congestion``
-     - not finished
-     - not recorded
+     - 0 (router), DRC clean
+     - 555,128 (sign-off cell area)
      - ``release-1.0``

@@ -13,10 +13,12 @@ readout buffer on two single-port 512x64 macros, 18 SRAM macros in all.
 Both levels are signed off: the partition `spf_sector` in run `sector-pb-eco3`, and the
 top `spf_top`, built on that partition's views, in run `top-t3h` (`SIGNOFF PASS`, 30
 checks). Those results come from the committed flow's stages, with the top's last ECO
-round run by hand. Release 1.0, one `make signoff` from a clean checkout (run
-`release-1.0`, record `release-1.0`), has signed off the partition, with the release
-bars too, but its top had not ended, so **release 1.0 is not signed off**. The open
-items are listed below and in `signoff/pending`.
+round run by hand. Release 1.0, one `make signoff` from a clean checkout of `80d978d`
+(run `release-1.0`, record `release-1.0`), signed off the partition, with the release
+bars too, but its top failed sign-off's `slack` check by one hold miss of 0.011 ns at a
+scan lockup latch, with its 29 other checks passing, so **release 1.0 is not signed
+off**. The ECO step that removes that miss came after the run and has passed only
+sign-off's timing checks in a trial. The open items are listed below.
 
 ## Targets and results
 
@@ -46,6 +48,9 @@ items are listed below and in `signoff/pending`.
 | Partition DRC, LVS, antennas, IR, clocks | clean | pass | sign-off, `sector-pb-eco3` | `68c7f05` |
 | Partition from `make` in a clean checkout | `SIGNOFF PASS` | pass: setup +0.201 ns, hold +0.046 ns | sign-off, `sector-make`, record `sector-closure` | `aaeb7f6` |
 | Partition in release 1.0 | `SIGNOFF PASS`, release bars | pass, 29 checks, and pass with `--release` | sign-off, `release-1.0` | `80d978d` |
+| Top in release 1.0 | `SIGNOFF PASS` | **fail**: hold -0.011 ns at `scan_lockup_16_0` (fast, func and shift); 29 checks pass, DRC among them; setup +0.093 ns | sign-off, `release-1.0` | `80d978d` |
+| Top in release 1.0 with the lockup step, trial | `slack` | pass: setup +0.093 ns, hold +0.051 ns (timing checks only) | `release-1.0`, third ECO round by hand | `8f28047` |
+| Top's Liberty views against sign-off | within 0.05 ns | 0 port figures over at each corner | `make liberty-check`'s script, `release-1.0` before its ECO | `c6754fa` |
 | Partition's Liberty views against sign-off | within 0.05 ns | 0 of 547 port figures over at each corner, worst 0.043 ns | `make liberty-check`'s script, `release-1.0` | `f4bb16a` |
 
 The latency and workload figures are measured by the testbench at the ports: the
@@ -68,15 +73,18 @@ wires with values fitted to sign-off's extraction (record `parasitics`).
 
 Open:
 
-- Release 1.0: run `release-1.0`, one `make signoff` from a clean checkout, rebuilt the
-  partition and signed it off, but its top was still in `make top-eco` when this
-  record was written (record `release-1.0`). The top's signed-off result `top-t3h`
-  comes from hand-run stages of the committed flow, not from `make top-eco`'s two
-  rounds, which have not been run whole. Flat hold across the levels passes by 7 ps
-  and the bridge's balance by 5 ps in `top-t3h`.
-- The top's detailed routing takes about three hours on 8 threads, most of it in
-  single-thread rounds; the router's leftover shorts lie where the aligner inputs'
-  buffers, hold cells and input registers crowd under the stub pins (record
+- Release 1.0: run `release-1.0`, one `make signoff` from a clean checkout, signed off
+  the partition but not the top, whose sign-off found hold -0.011 ns at
+  `scan_lockup_16_0` (flat timing reads the same). `repair_timing -hold` had counted
+  that miss as repaired without changing a cell. The ECO now puts a delay cell at each
+  lockup latch that misses hold (`flow/scripts/lockup_hold.tcl`); run as a third round
+  on the release's top it passed sign-off's timing checks, but no whole `make signoff`
+  has run with it. Its key change makes `make signoff` repeat both ECO rounds on the
+  kept routed top. The whole run took about five hours on 14 threads (record
+  `release-1.0`). The top's signed-off result `top-t3h` comes from hand-run stages of
+  the committed flow. The level skew reads 0.475 ns against 0.5 ns in `release-1.0`.
+- The top's detailed routing took 1 h 38 min on 14 threads in `release-1.0`, and about
+  three hours on 8 in `top-t3`, most of it in rounds that use few threads (record
   `top-closure`).
 - The Liberty views against sign-off (record `handoff-views`): the partition's hand-off
   views, and the top's on the routed top of `release-1.0` before its ECO, agree within
