@@ -134,6 +134,10 @@ buffer elsewhere and routed 2 nets again. The top's sign-off (``signoff run sign
      - 99.5%, 99.0%, 96.7%, 100%
      - not compared
 
+The bench's latency and workload figures held on the top's final netlist too: sign-off's
+``gatesim`` (20 of 20 runs) passes the bench, whose assertions carry the bounds, on the
+synthesized and the final netlists.
+
 .. image:: release-1.0_top.png
    :alt: Routed spf_top of run release-1.0 after its two ECO rounds
 
