@@ -120,6 +120,7 @@ $(eval $(call content_key,eco1,$(SECTOR_KEYS)/final.key $(SECTOR_ECO_SCRIPTS)))
 $(eval $(call content_key,eco,$(SECTOR_KEYS)/eco1.key signoff/spf_sector.toml))
 $(SECTOR_ECO1_RESULTS)/6_final.gds: $(SECTOR_RESULTS)/6_final.gds $(SECTOR_KEYS)/eco1.key
 	@echo "sector: timing ECO, first round"
+	@rm -rf $(SECTOR_ECO1_RESULTS)
 	@mkdir -p $(SECTOR_ECO1_RESULTS)
 	$(SECTOR_FLOW) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(abspath flow/scripts/sector_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(SECTOR_RESULTS)/6_final.odb
@@ -133,6 +134,7 @@ $(SECTOR_ECO_RESULTS)/6_final.gds: $(SECTOR_ECO1_RESULTS)/6_final.gds $(SECTOR_K
 	  test -s $(SECTOR_ECO1_SIGNOFF)/parasitics/$$corner.spef || \
 	    { echo "sector: no $(SECTOR_ECO1_SIGNOFF)/parasitics/$$corner.spef"; exit 1; }; done
 	@echo "sector: timing ECO, second round"
+	@rm -rf $(SECTOR_ECO_RESULTS)
 	@mkdir -p $(SECTOR_ECO_RESULTS)
 	$(SECTOR_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/sector_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(SECTOR_ECO1_RESULTS)/6_final.odb SECTOR_ECO_REPAIR=hold \
@@ -270,6 +272,10 @@ $(eval $(call content_key,eco1,$(TOP_KEYS)/final.key $(TOP_ECO_SCRIPTS) signoff/
 $(eval $(call content_key,eco,$(TOP_KEYS)/eco1.key,$(TOP_KEYS)))
 
 # top_eco_round VARIANT FROM_RESULTS REPAIR
+# The variant's results are removed first, so that a round that stops leaves
+# no earlier database for sign-off to read: the second round of release-1.0's
+# resumed run stopped, and sign-off then read the variant's database of the
+# run before.
 define top_eco_round
 	@echo "top: sign-off's extraction of $(2)"
 	signoff run signoff/spf_top.toml -D top_results=$(2) -D sector_views=$(TOP_VIEWS) --only parasitics \
@@ -278,6 +284,7 @@ define top_eco_round
 	  test -s $(TOP_WORK)/$(1)_extraction/parasitics/$$corner.spef || \
 	    { echo "top: no $(TOP_WORK)/$(1)_extraction/parasitics/$$corner.spef"; exit 1; }; done
 	@echo "top: timing ECO, variant $(1)"
+	@rm -rf $(TOP_WORK)/results/$(PLATFORM)/spf_top/$(1)
 	@mkdir -p $(TOP_WORK)/results/$(PLATFORM)/spf_top/$(1)
 	$(TOP_FLOW) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(2)/6_final.odb TOP_ECO_REPAIR=$(3) \

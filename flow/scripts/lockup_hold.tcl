@@ -6,8 +6,11 @@
 # sign-off's extraction, and sign-off read the miss again after the round
 # (scan_lockup_16_0, -0.011 ns at the fast corner, run release-1.0). The
 # misses are therefore read before any repair.
+# The latches are found by their cell, since an earlier round's delay cell
+# shares their name's prefix (scan_lockup_16_0_hold, whose data pin is A:
+# the second round of release-1.0's resumed run stopped on it).
 proc lockup_hold_misses {hold_margin} {
-  set latches [get_cells -quiet scan_lockup_*]
+  set latches [get_cells -quiet -filter "ref_name == sg13g2_dllrq_1" scan_lockup_*]
   if {[llength $latches] == 0} {
     error "lockup_hold: no lockup latches"
   }
@@ -40,14 +43,22 @@ proc delay_lockups {names} {
     set inst [$block findInst $name]
     set data [$inst findITerm D]
     set net [$data getNet]
-    set cell [odb::dbInst_create $block $master ${name}_hold]
-    set delayed_net [odb::dbNet_create $block ${name}_hold_d]
+    # A latch delayed in an earlier round gets its next cell under a new name
+    set cell_name ${name}_hold
+    for {set n 1} {[$block findInst $cell_name] ne "NULL"} {incr n} {
+      set cell_name ${name}_hold$n
+    }
+    set cell [odb::dbInst_create $block $master $cell_name]
+    set delayed_net [odb::dbNet_create $block ${cell_name}_d]
+    if {$cell eq "NULL" || $delayed_net eq "NULL"} {
+      error "lockup_hold: could not make $cell_name at $name/D"
+    }
     $data disconnect
     $data connect $delayed_net
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $delayed_net
     $cell setLocation {*}[$inst getLocation]
     $cell setPlacementStatus PLACED
-    puts "lockup_hold: delay cell ${name}_hold at $name/D"
+    puts "lockup_hold: delay cell $cell_name at $name/D"
   }
 }
