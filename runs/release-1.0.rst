@@ -1,12 +1,23 @@
 Release 1.0
 ===========
 
-Run ``release-1.0`` is ``make signoff NUM_CORES=14`` in a clean clone of commit
-``80d978d``, started at 04:33 UTC on a machine whose build folder was empty, so every
-stage of both levels ran from the committed files. It ended at 09:51, 5 h 18 min later.
-The partition passed sign-off, with the release bars too. The top failed sign-off's
-``slack`` check by one hold miss of 0.011 ns, which flat timing reads as well, so
-release 1.0 is not signed off. Every other step passed:
+Run ``release-1.0`` is ``make signoff NUM_CORES=14`` in one clean clone. Its first pass,
+at commit ``80d978d``, started at 04:33 UTC on a machine whose build folder was empty,
+so every stage of both levels ran from the committed files, and it ended at 09:51. The
+partition passed sign-off, with the release bars too. The top failed sign-off's
+``slack`` check by one hold miss of 0.011 ns at a scan lockup latch.
+
+The lockup step that removes that miss was added to the top's ECO, and the same
+command was run again in the same clone at ``7d557ea`` (11:23 to 13:59, 2 h 36 min).
+The stages' content keys kept every stage up to the routed top, since no input of
+theirs had changed, and the run repeated both ECO rounds of the top, both sign-offs,
+the hand-off views and every measure. Both levels now pass sign-off, the top with the release bars
+too, and every own step passes, so **release 1.0 is signed off at ``7d557ea``**.
+
+A clean checkout of ``7d557ea`` would run the kept stages from the same inputs. That it
+would also give the same databases rests on the flow repeating exactly at a fixed thread
+count, which the partition's figures against run ``sector-make`` support (below). No
+second whole run from an empty build folder was made.
 
 .. code-block:: text
 
@@ -14,27 +25,28 @@ release 1.0 is not signed off. Every other step passed:
    pass build_sector
    pass build_top
    pass spf_sector
-   FAIL spf_top
+   pass sector_views
+   pass spf_top
    pass top_views
    pass utilization
    pass channel_width
    pass ir_total
-   FAIL flat_timing
+   pass flat_timing
    pass level_skew
    pass bridge_skew
    pass liberty_check
    pass scan_shift
-   signoff: 2 steps failed
 
 Partition
 ---------
 
-The partition's stages took 72 minutes to its views (04:33 to 05:45), and its sign-off
-(``signoff run signoff/spf_sector.toml -j 14``, beside the top's build) took 26 more.
-The ECO's two rounds read the same figures as run ``sector-make`` at four threads
-(-1.533 ns setup and -0.382 ns hold before the first round, 2,009 and 86 nets routed
-again), and sign-off read the same slack and cell area. Those figures, not the
-databases, were compared.
+The partition's stages took 72 minutes to its views in the first pass (04:33 to
+05:45), and its sign-off (``signoff run signoff/spf_sector.toml -j 14``, beside the
+top's build) took 26 more. The ECO's two rounds read the same figures as run
+``sector-make`` at four threads (-1.533 ns setup and -0.382 ns hold before the first
+round, 2,009 and 86 nets routed again), and sign-off read the same slack and cell area.
+Those figures, not the databases, were compared. The second pass kept the partition's
+databases and ran its sign-off again (11:23 to 11:48), with the same result.
 
 .. code-block:: text
 
@@ -46,7 +58,7 @@ databases, were compared.
 ``signoff run signoff/spf_sector.toml --release`` on the same database (its own
 ``--out``, two jobs) also ended in ``SIGNOFF PASS`` with 29 checks, the release bars
 applied and nothing open. Its DRC notes that the kit's extra rules are not run on a
-release of over 10,000 cells.
+release of over 10,000 cells; the plain sign-off above ran them.
 
 .. list-table::
    :header-rows: 1
@@ -75,10 +87,6 @@ release of over 10,000 cells.
 The bench figures come from the sign-off's ``bench`` and ``gatesim`` runs, the latter
 on the routed partition's netlist.
 
-The hand-off views of the partition were written by ``make sector-handoff-views`` in
-the same clone, once it had been moved forward to ``f4bb16a`` (record
-``handoff-views``).
-
 Top
 ---
 
@@ -91,50 +99,71 @@ rounds placed 233, 19 and 1 diodes for 144, 11 and 1 violations, each pass endin
 ``top-t3`` had taken 2 h 59 min on 8 threads.
 
 Sign-off timed the routed top before its ECO at setup -0.217 ns (slow, 5 endpoints)
-and hold -0.044 ns (fast, 6 endpoints) (record ``handoff-views``). The first ECO round
-(07:41 to 08:14) repaired setup at 6 endpoints and hold at 36 with 26 hold buffers,
-routed 73 nets again and placed 5 diodes. The second (08:14 to 08:21) found one hold
-miss on sign-off's extraction, ``scan_lockup_16_0/D`` at -0.011 ns, added one hold
-buffer elsewhere and routed 2 nets again. The top's sign-off (``signoff run signoff/spf_top.toml -j 14``, 08:21 to 09:17) passed
-29 checks, DRC among them (3,392 s, 0 violations), and failed ``slack`` alone:
+and hold -0.044 ns (fast, 6 endpoints). In the second pass the first ECO round (11:23
+to 12:07) read ``scan_lockup_16_0/D`` at -0.0095 ns on sign-off's extraction before any
+repair, repaired setup at 6 endpoints and hold at 36, added the delay cell
+``scan_lockup_16_0_hold`` at that latch, routed 75 nets again and placed 5 diodes. The
+second round (12:07 to 12:13) found every lockup latch above the 0.05 ns margin, one
+hold endpoint, which its repair cleared, and routed 2 nets again. The top's sign-off
+(``signoff run signoff/spf_top.toml -j 14``, 12:13 to 13:21) passed every check:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 3392 s
+   PASS  slack        42 of 42 items passed, 81 s
+   PASS  lvs          11 of 11 items passed, 583 s
+   PASS  drc          3 of 3 items passed, 4054 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        6 of 6 items passed, 0 s
    PASS  record       19 of 19 items passed, 0 s
-   SIGNOFF FAIL spf_top (not signed off): 29 passed; failed: slack; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS spf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+``signoff run signoff/spf_top.toml --release -j 6 --out build/release/spf_top`` on the
+same database, beside the measures, also ended in ``SIGNOFF PASS`` with 30 checks
+(12:44 to 13:05). It reads the partition as passed from its own release report, and its
+DRC leaves out the kit's extra rules on a release of over 10,000 cells, which the plain
+sign-off ran.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``release-1.0``
+     - first pass
      - ``top-t3h``
-   * - Setup, func, slow
-     - +0.093 ns
-     - +0.122 ns
+   * - Setup, func, slow / typical / fast
+     - +0.093 / +1.432 / +2.037 ns
+     - +0.093 ns (slow)
+     - +0.122 ns (slow)
    * - Hold, func and shift, fast
+     - +0.050 / +0.050 ns
      - -0.011 ns (one endpoint)
      - +0.048 ns
    * - Placed cells, cell area, utilization
+     - 28,073, 555,143 um2, 83.0%
      - 28,072, 555,128 um2, 83.0%
      - cell area 555,673 um2
+   * - Wire length, vias
+     - 3,809,864 um, 227,707
+     - not compared
+     - not compared
    * - Power, IR drop
+     - 223.14 mW, 0.059% (0.71 mV)
      - 223.14 mW, 0.059%
      - 223.28 mW
    * - Clock latency, slew, port skew
+     - 6.153 ns, 68.3 ps, 0.209 ns
      - 6.153 ns, 68.3 ps, 0.209 ns
      - not compared
    * - Bench: lookups, dropped stubs, seed latency, readout latency
      - 41 cycles, 0, 8 cycles, 104 cycles
      - the same
+     - the same
    * - Lines, branches, mutants, control mutants
      - 99.5%, 99.0%, 96.7%, 100%
+     - the same
      - not compared
 
-The bench's latency and workload figures held on the top's final netlist too: sign-off's
+The bench's latency and workload figures hold on the top's final netlist too: sign-off's
 ``gatesim`` (20 of 20 runs) passes the bench, whose assertions carry the bounds, on the
 synthesized and the final netlists.
 
@@ -144,41 +173,50 @@ synthesized and the final netlists.
 The picture is the final database (variant ``eco``), written by ``make top-image`` with
 ``TOP_IMAGE_ODB`` set to it.
 
+The hold miss of the first pass
+-------------------------------
+
 .. code-block:: text
 
    FAIL  slack        40 of 42 items passed, 73 s
            fail hold/func/fast_1p32V_m40C: -0.010576 ns (at least 0), u_bridge.cfg_req[2]$_DFF_PN0_/Q to scan_lockup_16_0/D; 1 of 9659 endpoints miss, by 0.01058 ns in all
-           fail hold/shift/fast_1p32V_m40C: -0.010545 ns (at least 0), u_bridge.cfg_req[2]$_DFF_PN0_/Q to scan_lockup_16_0/D; 1 of 9659 endpoints miss, by 0.01055 ns in all
 
-The latch closes on the west tap's branch, 0.24 ns after the bridge's flop is
-clocked at the fast corner, and the path is a wire. The ECO's own session read the
-same -0.0106 ns on sign-off's extraction, and ``repair_timing -hold`` then listed the
+The latch closes on the west tap's branch, 0.24 ns after the bridge's flop is clocked
+at the fast corner, and the path is a wire. The ECO's own session read the same
+-0.0106 ns on sign-off's extraction, and ``repair_timing -hold`` then listed the
 endpoint, changed no cell on its path and reported it at +0.069 ns: a trial session
 that ran only the repair on the final database showed the same, so the repair's
-estimate of that net had replaced sign-off's extraction. A third round would have done
-the same.
+estimate of that net had replaced sign-off's extraction.
 
 The ECO now reads each lockup latch's hold slack on sign-off's extraction before any
 repair, and puts an ``sg13g2_dlygate4sd1_1`` at the data pin of each one under the
 margin once the repairs are done (``flow/scripts/lockup_hold.tcl``). Two first forms
 failed: ``insert_buffer`` stopped the ECO's session with a floating-point exception in
 its legalizer, and a cell made in the database ahead of ``repair_timing`` stopped it
-with ``EST-0104`` (inconsistent parasitics state). The step was tried as a third round
-on the release's final top, in a clone of its own (``make -f $FLOW_HOME/Makefile
-FLOW_VARIANT=eco3 run`` with the round's settings, then the final report and GDS): it
-added the one cell, routed 2 nets with 0 violations and 0 antenna violations, and
-sign-off's timing checks on the result passed.
+with ``EST-0104`` (inconsistent parasitics state).
 
-.. code-block:: text
+Restarts
+--------
 
-   PASS  parasitics   3 of 3 items passed, 58 s
-   PASS  slack        42 of 42 items passed, 59 s
-   PASS  clocks       16 of 16 items passed, 139 s
+The clone was moved forward four times, each time with ``git pull --ff-only`` and
+without touching its build folder:
 
-   setup +0.093 ns (func, slow), hold +0.0505 ns (func and shift, fast)
-
-That trial was timing only, without DRC, LVS or the other checks. The change alters the
-ECO stage's key, so ``make signoff`` runs both ECO rounds again on the kept routed top.
+* At 06:36, to ``f4bb16a``, which changed only the hand-off views' rules and scripts.
+  None of these enters the key of a stage that had run or was running. The partition's
+  hand-off views were written by ``make sector-handoff-views`` in the clone by hand,
+  since the running make had read its rules before that target existed.
+* At 09:52, to ``8f28047``, with the lockup step, and ``make signoff`` started again. It
+  was stopped in its first ECO round, by the end of the session that ran it.
+* At 10:17, to ``0688fbb`` (records only), and ``make signoff`` started again. The first
+  ECO round added the delay cell. The second stopped at once, since the step found the
+  latches by name and took the delay cell for one (``STA-0363``, pin
+  ``scan_lockup_16_0_hold/D`` not found), and sign-off then read the second round's
+  database of the first pass, which the failed round had left in place, and failed on
+  the same miss.
+* At 11:23, to ``7d557ea``: the step finds the latches by their cell, names a further
+  delay cell anew, and each ECO round removes its variant's results before it starts,
+  so that a round that stops leaves nothing for sign-off to read. This is the run that
+  passed.
 
 Own measures
 ------------
@@ -195,7 +233,7 @@ Own measures
    * - IR drop of both levels
      - VDD 0.103%, VSS 0.131% (limit 3%)
    * - Flat timing, func and shift
-     - setup +0.093 ns (slow); hold -0.011 ns (fast), the same lockup latch
+     - setup +0.093 ns (slow); hold +0.015 ns (fast), +0.171 ns (slow)
    * - Level skew, pairs across the partition pins
      - 0.475 ns (slow), 0.327 ns (fast), limit 0.5 ns
    * - ``axi_clk`` against ``core_clk`` at the bridge
@@ -203,32 +241,31 @@ Own measures
    * - Liberty views against sign-off
      - every figure within 0.05 ns, both levels, three corners
    * - Scan shift
-     - 20 chains, longest 2,676, every bit out as shifted in (747 s)
+     - 20 chains, longest 2,676, every bit out as shifted in (840 s), chain 16 through
+       the delayed lockup latch among them
 
 The level skew's worst pair is a distributor lane register at 5.858 ns and the
 partition's input register ``u_sector1/data_q[102]`` at 6.333 ns. The top's tree is
 balanced to the partition's build views, whose mean arrival (2.492 ns at the slow
-corner) lies 0.361 ns under sign-off's (2.853 ns).
+corner) lies 0.361 ns under sign-off's (2.853 ns). Flat timing's tightest hold path
+runs from the port register ``g_port[0].u_port.cfg_write`` into the partition's
+``u_sector0/u_regs/request_write`` at +0.015 ns (fast), 0.035 ns under the top's own
+sign-off, which times the partition by its views.
 
-Changes during the run
-----------------------
+Not done and open
+-----------------
 
-At 06:36 the clone was moved forward from ``80d978d`` to ``f4bb16a``, which changed
-only the hand-off views (``mk/handoff.mk``, ``mk/top_views.mk``, ``mk/signoff.mk``, the
-new ``mk/signoff_views.mk`` and the view scripts). None of these enters the key of a
-stage that had run or was running. The make that was running keeps the rules it read
-at its start, and the later steps read the new ones, so the hand-off views and the
-Liberty check are the new scripts'. The partition's hand-off views were written by
-``make sector-handoff-views`` in the clone by hand, since the running make had read
-its rules before that target existed.
-
-At 09:52 the clone was moved forward to ``8f28047``, with the lockup step, and
-``make signoff NUM_CORES=14`` started again there. Its keys keep every stage up to the
-top's routed database, and it runs both ECO rounds, both sign-offs and the measures
-again. It had not ended when this record was written.
-
-Not done
---------
-
-The top's ``--release`` run, since the top did not pass. A whole sign-off of the top
-with the lockup step.
+* A second whole run from an empty build folder at ``7d557ea``.
+* The top is built with the partition's nominal build views, up to 0.32 ns optimistic,
+  so the level skew reads 0.475 ns of 0.5 ns. Building the top on the hand-off views
+  would need the partition's sign-off before the top's synthesis and about 5.5 hours
+  for a whole run.
+* One mutant of the top survives sign-off's ``mutants`` check, which passes with it:
+  the seed projector's early-take limit (``engine_reads_left[e] <= 5'd4`` taken as
+  ``5'd0``, engine 2 of ``u_sector1``). With it the bench's figures stay inside every
+  bound of the specification. The design workload's lookups read 44 for the design's
+  41, and at most 48 for 43 over the first 8,160 windows of the workload generator's
+  pattern (some above the generator's own read limit), with no stub dropped and a seed
+  latency of 8. The specification states no rule for when an engine's next seed is
+  taken, so no test drawn from it tells the mutant from the design. Those figures come
+  from a Verilator run of the bench on the design and on the mutant, outside sign-off.

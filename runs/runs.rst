@@ -518,8 +518,8 @@ design area (standard cells and macros inside the level's core).
      - ``sector-closure``
    * - ``release-1.0``
      - ``spf_sector``
-     - ``make signoff`` from a clean checkout, 14 threads; whole sign-off, SIGNOFF PASS,
-       and PASS with ``--release``
+     - ``make signoff`` from a clean checkout, 14 threads, restarted in its clone at
+       ``7d557ea``; whole sign-off, SIGNOFF PASS, and PASS with ``--release``
      - +0.201 (sign-off)
      - 0.0
      - +0.046 (sign-off, fast)
@@ -529,12 +529,14 @@ design area (standard cells and macros inside the level's core).
      - ``release-1.0``
    * - ``release-1.0``
      - ``spf_top``
-     - same run, on its partition's build views; GDS after two ECO rounds; whole
-       sign-off, SIGNOFF FAIL on one hold miss (29 checks passed)
+     - same run, on its partition's build views; GDS after two ECO rounds with the
+       lockup step; whole sign-off, SIGNOFF PASS (30 checks), and PASS with
+       ``--release``; the first pass at ``80d978d`` had failed on one hold miss
+       (-0.011 ns)
      - +0.093 (sign-off)
      - 0.0
-     - -0.011 (sign-off, fast, 1 endpoint)
+     - +0.050 (sign-off, fast)
      - 0, without ``-allow_congestion``
      - 0 (router), DRC clean
-     - 555,128 (sign-off cell area)
+     - 555,143 (sign-off cell area)
      - ``release-1.0``
