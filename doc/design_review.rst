@@ -62,8 +62,9 @@ Findings
        ``cfg_`` bus crosses the strip from the bridge, driven by registers placed
        with the bridge.
      - top-level global route, no overflow without ``-allow_congestion`` (runs
-       ``top-r2a`` and ``top-t3``), and the top's whole sign-off passing on the routed
-       strip (run ``top-t3h``, record ``top-closure``)
+       ``top-r2a``, ``top-t3`` and ``release-1.0``), and the top's whole sign-off
+       passing on the routed strip (runs ``top-t3h`` and ``release-1.0``, records
+       ``top-closure`` and ``release-1.0``)
    * - R6
      - Both outer lanes sending to one bank for five cycles fill its four-entry write
        FIFO. The fifth stub is dropped after its slot was reserved, and the lookup reads
@@ -113,8 +114,9 @@ Findings
        ``pair_`` pins and output registers in a central gap between them, the merger
        north of them, in a strip of about 280 um.
      - top-level global route, no overflow without ``-allow_congestion`` (runs
-       ``top-r2a`` and ``top-t3``), and the top's whole sign-off passing (run
-       ``top-t3h``, record ``top-closure``)
+       ``top-r2a``, ``top-t3`` and ``release-1.0``), and the top's whole sign-off
+       passing (runs ``top-t3h`` and ``release-1.0``, records ``top-closure`` and
+       ``release-1.0``)
    * - R12
      - Windows of one pair each fill the window count FIFO long before the 1024-entry
        buffer, and no stall was planned for it.
