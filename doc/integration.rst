@@ -7,16 +7,17 @@ readout on its south edge, and is configured over AXI4-Lite from its west edge. 
 block holds four copies of the hardened partition ``spf_sector`` and two readout
 macros, so its views are built from the partition's abstract.
 
-The figures below come from the signed-off databases of both levels, the top's of run
-``top-t3h`` and the partition's of run ``sector-pb-eco3``, with sign-off's runs on those
-databases. Both runs end in ``SIGNOFF PASS``, and the top was built and signed off on
-that partition's views. Each table names its run. Figures that rest on the partition's
-abstract are estimates, and the tables say so.
+The figures below come from the signed-off databases of both levels of run
+``release-1.0``, with sign-off's runs on those databases. Both levels end in
+``SIGNOFF PASS``, and the top was built and signed off on the partition's build views of
+the same run. Each table names its run, and a figure that only an earlier run measured
+names that run. Figures that rest on the partition's abstract are estimates, and the
+tables say so.
 
 Placement and pins
 ------------------
 
-.. list-table:: Outline and pin sides, run ``top-t3h``
+.. list-table:: Outline and pin sides, run ``release-1.0``
    :header-rows: 1
 
    * - Item
@@ -37,9 +38,10 @@ Placement and pins
      - Metal1 to Metal5 and TopMetal1. TopMetal2 is free for the chip.
 
 You place the block unrotated, with its long edges against the aligner and the readout.
-The pins sit on the die edge. The pin order below is from ``top-t3h``.
+The pins sit on the die edge. The pin order below is that of ``release-1.0``, as
+``flow/scripts/pin_order.tcl`` generated it from the final database.
 
-.. list-table:: Pin order, run ``top-t3h``
+.. list-table:: Pin order, run ``release-1.0``
    :header-rows: 1
 
    * - Edge
@@ -82,7 +84,7 @@ the block). Its supply pins are the TopMetal1 straps, which run north-south over
 whole die height. You feed them from TopMetal2 straps of your own, running east-west,
 with TopVia2 arrays wherever a strap of yours crosses a block strap of the same net.
 
-.. list-table:: Supply straps, run ``top-t3h``
+.. list-table:: Supply straps, run ``release-1.0``
    :header-rows: 1
 
    * - Item
@@ -99,9 +101,9 @@ with TopVia2 arrays wherever a strap of yours crosses a block strap of the same 
 The static drop limit of 3% is shared between the levels, because their drops add. The
 top's run takes its sources at the crossings above, so your straps must be at that
 pitch or closer. The drops below are from sign-off's static IR analysis, and the total
-is ``make measure-ir`` on the same runs.
+is ``make measure-ir`` on the same run.
 
-.. list-table:: Static IR drop, runs ``sector-pb-eco3`` and ``top-t3h``
+.. list-table:: Static IR drop, run ``release-1.0``
    :header-rows: 1
 
    * - Level
@@ -110,17 +112,17 @@ is ``make measure-ir`` on the same runs.
      - VSS
    * - ``spf_sector``, from its Metal5 pins
      - 1.5%
-     - 0.046%
+     - 0.049%
      - 0.072%
    * - ``spf_top``, from the TopMetal2 crossings to the partition pins and its own
        cells
      - 1.5%
-     - 0.058%
-     - 0.070%
+     - 0.054%
+     - 0.059%
    * - Both levels together
      - 3%
-     - 0.104%
-     - 0.142%
+     - 0.103%
+     - 0.131%
 
 Clocks
 ------
@@ -148,7 +150,7 @@ from its clock pin, with an ``sg13g2_buf_4`` driving the pin. Every port budget 
 from that mean, so you balance your clock to it. The skew column is the farthest port
 register from the mean. The figures are sign-off's in ``func`` mode.
 
-.. list-table:: Insertion delay, runs ``top-t3h`` and ``sector-pb-eco3``
+.. list-table:: Insertion delay, run ``release-1.0``
    :header-rows: 1
 
    * - Corner
@@ -157,25 +159,25 @@ register from the mean. The figures are sign-off's in ``func`` mode.
      - Port registers from the mean, ``core_clk``
      - Partition ``core_clk`` insertion delay
    * - slow, 1.08 V, 125 C
-     - 6.065 ns
-     - 6.010 ns
-     - 0.177 ns
-     - 2.859 ns
+     - 6.074 ns
+     - 6.153 ns
+     - 0.166 ns
+     - 2.853 ns
    * - typical, 1.2 V, 25 C
-     - 3.765 ns
-     - 3.756 ns
-     - 0.132 ns
-     - 1.821 ns
+     - 3.768 ns
+     - 3.845 ns
+     - 0.123 ns
+     - 1.815 ns
    * - fast, 1.32 V, -40 C
-     - 2.490 ns
-     - 2.539 ns
-     - 0.141 ns
-     - 1.252 ns
+     - 2.489 ns
+     - 2.596 ns
+     - 0.113 ns
+     - 1.245 ns
 
 The Liberty views' clock-tree arcs give the earliest and latest sink, the partitions'
-own trees included: 4.959 ns and 6.799 ns on ``core_clk`` at the slow corner, around the
-mean of 6.065 ns (``make liberty-check`` on the views of ``top-t3h``). The port budgets
-count from the mean in the table above, not from either arc.
+own trees included: 5.012 ns and 6.822 ns on ``core_clk`` at the slow corner, around the
+mean of 6.074 ns (``make liberty-check`` on the views of ``release-1.0``). The port
+budgets count from the mean in the table above, not from either arc.
 
 Port budgets
 ------------
@@ -184,7 +186,7 @@ Each interface has these delays outside the block, counted from the insertion de
 above. Every input is timed as driven by ``sg13g2_buf_4`` and every output as loaded
 with 10 fF. The worst slack is sign-off's over the paths that it lists for each port.
 
-.. list-table:: Port budgets, run ``top-t3h``
+.. list-table:: Port budgets, run ``release-1.0``
    :header-rows: 1
 
    * - Ports
@@ -195,43 +197,43 @@ with 10 fF. The worst slack is sign-off's over the paths that it lists for each 
    * - ``stub_*``
      - ``core_clk``
      - 3.3 ns, input
-     - 1.574 / 0.569 ns
-     - 3.603 / 0.157 ns
+     - 1.291 / 0.570 ns
+     - 3.502 / 0.154 ns
    * - ``pair_ready``
      - ``core_clk``
      - 3.75 ns, input
-     - 0.386 / 0.517 ns
-     - 2.768 / 0.159 ns
+     - 0.397 / 0.542 ns
+     - 2.805 / 0.183 ns
    * - ``pair_valid``, ``pair_last``, ``pair_window``, ``pair_data``
      - ``core_clk``
      - 3.75 ns, output
-     - 2.171 / 0.561 ns
-     - 3.567 / 0.166 ns
+     - 2.385 / 0.626 ns
+     - 3.669 / 0.191 ns
    * - ``s_axi_*`` inputs
      - ``axi_clk``
      - 9.0 ns
-     - 3.614 / 0.454 ns
-     - 5.932 / 0.152 ns
+     - 3.748 / 0.470 ns
+     - 5.921 / 0.156 ns
    * - ``s_axi_*`` outputs
      - ``axi_clk``
      - 9.0 ns
-     - 6.683 / 0.452 ns
-     - 7.129 / 0.150 ns
+     - 6.695 / 0.456 ns
+     - 7.139 / 0.153 ns
    * - ``scan_in``, ``scan_en``, ``test_mode``
      - ``core_clk``
      - 4.5 ns, input
-     - 0.275 / 0.726 ns
-     - 2.128 / 0.209 ns
+     - 0.388 / 0.919 ns
+     - 2.181 / 0.253 ns
    * - ``scan_out``
      - ``core_clk``
      - 4.5 ns, output
-     - 0.462 / 0.572 ns
-     - 2.048 / 0.165 ns
+     - 0.415 / 0.516 ns
+     - 2.037 / 0.138 ns
    * - every port in ``shift``
      - its clock at 50 ns
      - 20 ns
-     - 25.751 / 0.452 ns
-     - 28.199 / 0.150 ns
+     - 25.776 / 0.456 ns
+     - 28.163 / 0.138 ns
 
 The ``scan_out`` paths of chains 0 to 15 start inside the partitions, so their figures
 rest on the partition's Liberty view and are estimates. In ``func`` the paths from
@@ -283,10 +285,10 @@ Scan
 In ``shift`` mode you hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
 50 ns (20 MHz). The clock gates are then open and the reset synchronizers bypassed, so
 the reset ports act on every flip-flop. The lengths are from the shift simulation of
-``top-t3h`` with the partition of ``sector-pb-eco3`` (``make scan-shift-top``), which
-passed on every chain.
+the top of ``release-1.0`` with its partition (``make scan-shift-top``), which passed
+on every chain.
 
-.. list-table:: Scan chains, runs ``top-t3h`` and ``sector-pb-eco3``
+.. list-table:: Scan chains, run ``release-1.0``
    :header-rows: 1
 
    * - Chains
@@ -365,7 +367,7 @@ Note these limits of the views:
   with resistance unscaled, as sign-off timed them.
 * The SDC files count port delays from a reference register inside the block (the one
   nearest the mean arrival at the slow corner), so they need the netlist. With the
-  netlist and slow SPEF of ``top-t3h`` they give sign-off's setup and hold slack
+  netlist and slow SPEF of ``top-t3h`` they gave sign-off's setup and hold slack
   exactly at ``stub_data[0]``, ``pair_data[0]``, ``s_axi_wdata[0]`` and
   ``s_axi_rdata[0]``.
 * The SRAM models of the fast Liberty view are the kit's ``fast_1p32V_m55C``, under
@@ -380,10 +382,10 @@ Note these limits of the views:
 constraints and compares every port's slack with sign-off's on the same database. The
 tolerance is 0.05 ns. The reset ports of the top are left out, because sign-off bounds
 them by ``set_max_delay`` alone. The differences below, model minus sign-off, are from
-the top's views of ``top-t3h`` (647 port checks), written before the input slews were
-added, and the partition's hand-off views of ``release-1.0`` (547 port checks).
+the hand-off views of both levels of ``release-1.0`` (647 port checks of the top, 646 at
+the fast corner, and 547 of the partition).
 
-.. list-table:: Liberty views against sign-off, runs ``top-t3h`` and ``release-1.0``
+.. list-table:: Liberty views against sign-off, run ``release-1.0``
    :header-rows: 1
 
    * - Level
@@ -394,22 +396,22 @@ added, and the partition's hand-off views of ``release-1.0`` (547 port checks).
      - Output hold
    * - ``spf_top``
      - slow
-     - -0.009 to +0.052 ns
-     - -0.029 to +0.043 ns
-     - +0.028 to +0.030 ns
-     - -0.027 to -0.025 ns
+     - -0.022 to +0.001 ns
+     - -0.286 to +0.046 ns
+     - -0.001 to +0.001 ns
+     - -0.001 to +0.001 ns
    * - ``spf_top``
      - typical
-     - -0.014 to +0.022 ns
-     - -0.011 to +0.023 ns
-     - +0.015 to +0.017 ns
-     - -0.016 to -0.014 ns
+     - -0.019 to 0.000 ns
+     - -0.189 to +0.031 ns
+     - -0.001 to +0.001 ns
+     - -0.001 to +0.001 ns
    * - ``spf_top``
      - fast
-     - -0.002 to +0.007 ns
-     - -0.075 to +0.012 ns
-     - +0.008 to +0.010 ns
-     - -0.009 to -0.007 ns
+     - -0.016 to 0.000 ns
+     - 0.000 to +0.023 ns
+     - 0.000 to +0.002 ns
+     - -0.001 to 0.000 ns
    * - ``spf_sector``
      - slow
      - +0.036 to +0.039 ns
@@ -429,14 +431,10 @@ added, and the partition's hand-off views of ``release-1.0`` (547 port checks).
      - -0.034 to -0.027 ns
      - +0.024 to +0.031 ns
 
-The top's views agree with sign-off within the tolerance except at one port:
-``scan_in[17]`` reads 0.052 ns more setup slack at the slow corner, because those views
-had an ideal edge at every input, while the driving cell's edge on its long port net is
-slow. When you time the block by the views of ``top-t3h``, add 0.052 ns of setup margin
-at the slow corner. The views are now written with each input's slew. On the routed top
-of ``release-1.0`` before its ECO rounds, those views came within the tolerance at
-every port and corner, with ``scan_in[17]`` at -0.016 ns (record ``handoff-views``). An input's hold
-below sign-off (-0.075 ns at the fast corner on ``s_axi_arvalid``) is pessimistic.
+The views of both levels agree with sign-off within the tolerance at every corner,
+except at the hold of ``s_axi_wvalid`` and ``s_axi_arvalid``, which the top's views put
+0.286 ns and 0.212 ns below sign-off at the slow corner, and 0.189 ns and 0.150 ns below
+it at the typical corner. An input's hold below sign-off is pessimistic.
 
 Partition abstract
 ------------------

@@ -239,7 +239,9 @@ Own measures
    * - ``axi_clk`` against ``core_clk`` at the bridge
      - +0.067 ns (slow), +0.030 ns (fast) over 2,717 pairs, limit 0.1 ns
    * - Liberty views against sign-off
-     - every figure within 0.05 ns, both levels, three corners
+     - every figure within 0.05 ns, both levels, three corners, except the top's hold
+       at ``s_axi_wvalid`` and ``s_axi_arvalid``, 0.286 and 0.212 ns under sign-off
+       (slow), which the check passes as pessimistic
    * - Scan shift
      - 20 chains, longest 2,676, every bit out as shifted in (840 s), chain 16 through
        the delayed lockup latch among them
@@ -256,6 +258,11 @@ Not done and open
 -----------------
 
 * A second whole run from an empty build folder at ``7d557ea``.
+* The top's Liberty views give the hold of ``s_axi_wvalid`` and ``s_axi_arvalid`` 0.286
+  and 0.212 ns under sign-off at the slow corner, and 0.189 and 0.150 ns at the typical
+  one. That is pessimistic, so ``make liberty-check`` passes, but the cause was not
+  traced. The top's views of ``top-t3h`` had 0.075 ns at the fast corner as their
+  largest such figure (record ``handoff-views``).
 * The top is built with the partition's nominal build views, up to 0.32 ns optimistic,
   so the level skew reads 0.475 ns of 0.5 ns. Building the top on the hand-off views
   would need the partition's sign-off before the top's synthesis and about 5.5 hours
