@@ -173,6 +173,39 @@ synthesized and the final netlists.
 The picture is the final database (variant ``eco``), written by ``make top-image`` with
 ``TOP_IMAGE_ODB`` set to it.
 
+Worst paths
+-----------
+
+From sign-off's timing of each level in ``func`` mode (``timing/func/*/sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, check
+     - Slack
+     - From
+     - To
+   * - ``spf_top``, setup, slow
+     - +0.093 ns
+     - ``u_keep.kept_valid``
+     - ``u_merger.g_stream[0].u_buffer.out_data[36]``
+   * - ``spf_top``, hold, fast
+     - +0.050 ns
+     - ``u_distributor.g_sector[2].g_lane[3].lane_data[17]``
+     - ``g_port[2].u_port.bus_rdata[0]`` (scan data pin)
+   * - ``spf_sector``, setup, slow
+     - +0.201 ns
+     - ``reads_window``
+     - ``g_bank[1].u_check/read_seed_q[25]``
+   * - ``spf_sector``, hold, fast
+     - +0.047 ns
+     - ``u_seed_buffer/odd_data[31]``
+     - ``u_seed_buffer/g_half[1].g_odd[4].g_entry.value[31]``
+   * - flat, hold, fast
+     - +0.015 ns
+     - ``g_port[0].u_port.cfg_write``
+     - ``u_sector0/u_regs/request_write``
+
 The hold miss of the first pass
 -------------------------------
 
