@@ -87,6 +87,13 @@ release of over 10,000 cells; the plain sign-off above ran them.
 The bench figures come from the sign-off's ``bench`` and ``gatesim`` runs, the latter
 on the routed partition's netlist.
 
+.. image:: release-1.0_sector.png
+   :alt: Routed spf_sector of run release-1.0 after its two ECO rounds
+
+The picture is the partition's final database (variant ``eco``), written by
+``flow/scripts/save_image.tcl`` with ``ODB`` set to it, as ``make sector-image`` runs
+it on the placed database.
+
 Top
 ---
 
