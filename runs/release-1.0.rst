@@ -92,7 +92,7 @@ on the routed partition's netlist.
 
 The picture is the partition's final database (variant ``eco``), written by
 ``flow/scripts/save_image.tcl`` with ``ODB`` set to it, as ``make sector-image`` runs
-it on the placed database.
+it on the placed database, and scaled to 1,000 pixels wide.
 
 Top
 ---
