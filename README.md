@@ -46,7 +46,7 @@ derived at RTL freeze (record `outline`).
 | Flat timing across the levels, func and shift | 0 | setup +0.093 ns (slow), hold +0.015 ns (fast) | `make measure-flat-timing` |
 | IR drop of both levels | 3% | VDD 0.103%, VSS 0.131% | `make measure-ir` |
 | Liberty views of both levels against sign-off | within 0.05 ns | every port figure within, three corners, except two top inputs' hold, pessimistic by up to 0.286 ns | `make liberty-check` |
-| Scan shift | every chain | 20 chains, longest 2,676, every bit out as shifted in | `make scan-shift` |
+| Scan shift | every chain | 20 chains, longest 2,676, every bit out as shifted in | `make scan-shift-top` |
 
 The latency and workload figures are measured by the testbench at the ports: the
 bench counts cycles from the stub and window inputs to the pair outputs. The lookup
@@ -72,7 +72,7 @@ Open:
   top's own sign-off on paths across the partitions' pins rests on those views; flat
   timing covers them (hold +0.015 ns at the fast corner).
 - A whole release takes about 5.3 hours on 14 threads, most of it in the top's detailed
-  routing (1 h 38 min) and the two sign-offs. `release-1.0` reached its pass by two
+  routing (1 h 38 min) and the two sign-offs. `release-1.0` reached its pass after
   restarts in its clone, and no second whole run from an empty build folder has been
   made at `7d557ea` (record `release-1.0`).
 - One mutant of the top survives sign-off's `mutants` check, which passes with it: the
