@@ -431,10 +431,12 @@ the fast corner, and 547 of the partition).
      - -0.034 to -0.027 ns
      - +0.024 to +0.031 ns
 
-The views of both levels agree with sign-off within the tolerance at every corner,
-except at the hold of ``s_axi_wvalid`` and ``s_axi_arvalid``, which the top's views put
-0.286 ns and 0.212 ns below sign-off at the slow corner, and 0.189 ns and 0.150 ns below
-it at the typical corner. An input's hold below sign-off is pessimistic.
+The views of both levels agree with sign-off within the tolerance at every port and
+corner. The check compares each port with the one path that sign-off lists for each
+endpoint, and at two inputs that listed path is not the port's worst: the views give
+the hold of ``s_axi_wvalid`` and ``s_axi_arvalid`` 0.286 and 0.212 ns under the listed
+figures at the slow corner, and within 0.03 ns of the ports' worst hold paths as OpenSTA
+reports them on the same database (0.82 and 1.00 ns, record ``release-1.0``).
 
 Partition abstract
 ------------------

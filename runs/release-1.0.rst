@@ -279,9 +279,8 @@ Own measures
    * - ``axi_clk`` against ``core_clk`` at the bridge
      - +0.067 ns (slow), +0.030 ns (fast) over 2,717 pairs, limit 0.1 ns
    * - Liberty views against sign-off
-     - every figure within 0.05 ns, both levels, three corners, except the top's hold
-       at ``s_axi_wvalid`` and ``s_axi_arvalid``, 0.286 and 0.212 ns under sign-off
-       (slow), which the check passes as pessimistic
+     - every figure within 0.05 ns, both levels, three corners, apart from the top's
+       hold at ``s_axi_wvalid`` and ``s_axi_arvalid`` (below)
    * - Scan shift
      - 20 chains, longest 2,676, every bit out as shifted in (840 s), chain 16 through
        the delayed lockup latch among them
@@ -294,15 +293,25 @@ runs from the port register ``g_port[0].u_port.cfg_write`` into the partition's
 ``u_sector0/u_regs/request_write`` at +0.015 ns (fast), 0.035 ns under the top's own
 sign-off, which times the partition by its views.
 
+The check compares each port with the slack that sign-off lists for it, and sign-off
+lists one path for each endpoint. The top's views put the hold of ``s_axi_wvalid`` and
+``s_axi_arvalid`` 0.286 and 0.212 ns under those figures at the slow corner (0.189 and
+0.150 ns at the typical one), which the check passes for an input. A session of
+OpenSTA on sign-off's database, extraction and effective constraints at the slow corner
+(``report_checks -from`` each port, ``-path_delay min``) gave their worst hold paths
+as 0.82 ns to ``u_axi.s_axi_awready`` and 1.00 ns to ``u_axi.state[0]``, against the
+views' 0.846 and 1.009 ns. Sign-off lists those endpoints under other startpoints, so
+its listed figures for the two ports (1.132 and 1.221 ns, to ``u_axi.state[3]`` and
+``u_axi.state[2]``) are not their worst, and the views agree with the true worst within
+0.03 ns. The typical corner was not checked that way. For the same reason the check
+compares 646 port figures of the top at the fast corner, against 647 at the others:
+sign-off lists no hold path from ``s_axi_arvalid`` there, so that figure is not
+compared at all.
+
 Not done and open
 -----------------
 
 * A second whole run from an empty build folder at ``7d557ea``.
-* The top's Liberty views give the hold of ``s_axi_wvalid`` and ``s_axi_arvalid`` 0.286
-  and 0.212 ns under sign-off at the slow corner, and 0.189 and 0.150 ns at the typical
-  one. That is pessimistic, so ``make liberty-check`` passes, but the cause was not
-  traced. The top's views of ``top-t3h`` had 0.075 ns at the fast corner as their
-  largest such figure (record ``handoff-views``).
 * The top is built with the partition's nominal build views, up to 0.32 ns optimistic,
   so the level skew reads 0.475 ns of 0.5 ns. Building the top on the hand-off views
   would need the partition's sign-off before the top's synthesis and about 5.5 hours

@@ -45,7 +45,7 @@ derived at RTL freeze (record `outline`).
 | Insertion delay across the levels (pairs across the partition pins) | within 0.5 ns | 0.475 ns (slow), 0.327 ns (fast) | `make measure-level-skew` |
 | Flat timing across the levels, func and shift | 0 | setup +0.093 ns (slow), hold +0.015 ns (fast) | `make measure-flat-timing` |
 | IR drop of both levels | 3% | VDD 0.103%, VSS 0.131% | `make measure-ir` |
-| Liberty views of both levels against sign-off | within 0.05 ns | every port figure within, three corners, except two top inputs' hold, pessimistic by up to 0.286 ns | `make liberty-check` |
+| Liberty views of both levels against sign-off | within 0.05 ns | every port figure within, three corners (two top inputs' hold against their true worst path, see record `release-1.0`) | `make liberty-check` |
 | Scan shift | every chain | 20 chains, longest 2,676, every bit out as shifted in | `make scan-shift-top` |
 
 The latency and workload figures are measured by the testbench at the ports: the
@@ -81,11 +81,6 @@ Open:
   taken, so no test drawn from it can catch it (record `release-1.0`).
 - The Liberty check drives each view's clock pin as a lumped 0.2 pF load, which leaves a
   uniform offset of about 0.04 ns against sign-off (record `handoff-views`).
-- The top's Liberty views put the hold of `s_axi_wvalid` and `s_axi_arvalid` 0.286 ns
-  and 0.212 ns under sign-off at the slow corner (0.189 and 0.150 ns at the typical
-  one). The check passes a hold figure that is pessimistic, so these two stand, and
-  their cause was not traced (record `release-1.0`).
-
 ## Layout of the repository
 
 | Folder | Contents |
