@@ -308,6 +308,14 @@ compares 646 port figures of the top at the fast corner, against 647 at the othe
 sign-off lists no hold path from ``s_axi_arvalid`` there, so that figure is not
 compared at all.
 
+``scripts/liberty_check.tcl`` now names each check that the view times and sign-off
+lists no path for. Run by hand on the views and sign-off reports of ``release-1.0``
+after the run, it named 25 such checks of the top at the slow corner and 26 at the
+fast one, all on the AXI4-Lite inputs (the address bits, the valid and ready inputs),
+and one of the partition at the slow corner (``out_ready`` hold). Those figures are
+not compared with anything; the two checked by hand above are the only ones read
+another way.
+
 Not done and open
 -----------------
 

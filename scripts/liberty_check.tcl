@@ -213,6 +213,32 @@ foreach group [lsort [dict keys $groups]] {
     [expr {$failures > 0 ? ", $failures over $tolerance ns" : ""}]]
 }
 puts "liberty_check: $compared port checks compared, each in $details"
+
+# Name the model's checks that sign-off lists no path for
+# Sign-off lists one path for each endpoint, so a port whose endpoints all
+# have a worse path from elsewhere has no figure of its own (s_axi_arvalid
+# hold at the fast corner, run release-1.0). Those checks are not compared.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set unlisted {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports || $name in $bounded} continue
+  foreach check {setup hold} {
+    if {[dict exists $signoff_slack [list $name $check]]} continue
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    if {[get_property $port direction] eq "output"} {
+      set paths [find_timing_paths -to $port -path_delay $delay]
+    } else {
+      set paths [find_timing_paths -from $port -path_delay $delay]
+    }
+    if {[llength $paths] > 0} {
+      lappend unlisted "$name $check"
+    }
+  }
+}
+if {[llength $unlisted] > 0} {
+  puts "liberty_check: not compared, the model times them and sign-off lists no path: [join $unlisted {, }]"
+}
 if {[llength $bounded] > 0} {
   puts "liberty_check: not compared, bounded by set_max_delay: [join $bounded {, }]"
 }
