@@ -45,7 +45,7 @@ derived at RTL freeze (record `outline`).
 | Insertion delay across the levels (pairs across the partition pins) | within 0.5 ns | 0.475 ns (slow), 0.327 ns (fast) | `make measure-level-skew` |
 | Flat timing across the levels, func and shift | 0 | setup +0.093 ns (slow), hold +0.015 ns (fast) | `make measure-flat-timing` |
 | IR drop of both levels | 3% | VDD 0.103%, VSS 0.131% | `make measure-ir` |
-| Liberty views of both levels against sign-off | within 0.05 ns | every port figure within, three corners (two top inputs' hold against their true worst path, see record `release-1.0`) | `make liberty-check` |
+| Liberty views of both levels against sign-off | within 0.05 ns | every compared port figure within, three corners; about 25 AXI4-Lite input checks of the top have no sign-off figure to compare (record `release-1.0`) | `make liberty-check` |
 | Scan shift | every chain | 20 chains, longest 2,676, every bit out as shifted in | `make scan-shift-top` |
 
 The latency and workload figures are measured by the testbench at the ports: the
