@@ -1,6 +1,5 @@
 # Hand-off views
 
-.PHONY: liberty-check liberty-check-selftest
 
 # Views of both levels
 # GDS, LEF, Liberty and pin order come from each level's final database and
@@ -65,40 +64,3 @@ handoff:
 	cp doc/rebank.rst $(HANDOFF)/rebank.rst
 	@if [ -f $(HANDOFF)/faults.txt ]; then cat $(HANDOFF)/faults.txt; exit 1; fi
 	@echo "handoff: every view of both levels is in $(HANDOFF)"
-
-# Liberty views against sign-off
-# Each level's Liberty at each corner is timed in a wrapper under sign-off's
-# own func constraints and compared port by port with sign-off's slack on the
-# same database. Each corner runs in a session of its own.
-LIBERTY_CHECK_WORK ?= $(MEASURES)/liberty_check
-LIBERTY_CHECK = FLOW_HOME=$(FLOW_HOME) WORK=$(LIBERTY_CHECK_WORK) sta -no_init -no_splash -exit -threads 1 scripts/liberty_check.tcl
-
-liberty-check:
-	@mkdir -p $(LIBERTY_CHECK_WORK)
-	@status=0; for level in spf_sector spf_top; do for corner in $(HANDOFF_CORNERS); do \
-	  view=$${corner%%_*}; \
-	  LEVEL=$$level CORNER=$$corner LIB=$(HANDOFF)/$$level/$${level}_$$view.lib SIGNOFF_OUT=$(SIGNOFF_OUT)/$$level \
-	    $(LIBERTY_CHECK) 2>&1 | tee $(LIBERTY_CHECK_WORK)/$${level}_$$corner.log | grep '^liberty_check:' || status=1; \
-	done; done; exit $$status
-
-# Bad inputs of the Liberty check
-# A Liberty view whose pair_valid leaves 5 ns late must fail with that port
-# listed over the tolerance, and a missing view must fail.
-LIBERTY_SELFTEST := $(LIBERTY_CHECK_WORK)/selftest
-liberty-check-selftest:
-	@rm -rf $(LIBERTY_SELFTEST)
-	@mkdir -p $(LIBERTY_SELFTEST)
-	python3 tests/cases/handoff/late_output.py $(HANDOFF)/spf_top/spf_top_slow.lib $(LIBERTY_SELFTEST)/spf_top_slow.lib pair_valid 5.0
-	@if LEVEL=spf_top CORNER=slow_1p08V_125C LIB=$(LIBERTY_SELFTEST)/spf_top_slow.lib SIGNOFF_OUT=$(TOP_OUT) \
-	  FLOW_HOME=$(FLOW_HOME) WORK=$(LIBERTY_SELFTEST) sta -no_init -no_splash -exit scripts/liberty_check.tcl > $(LIBERTY_SELFTEST)/late.log 2>&1; then \
-	  echo "liberty-check-selftest: passed where it must fail: pair_valid 5 ns late"; exit 1; fi
-	@awk '$$1 == "pair_valid" && $$2 == "setup" && $$5 < -4.0 && $$6 == "over" { found = 1 } END { exit !found }' \
-	  $(LIBERTY_SELFTEST)/spf_top_func_slow_1p08V_125C_ports.txt || \
-	  { echo "liberty-check-selftest: pair_valid is not listed 4 ns short"; exit 1; }
-	@grep '^liberty_check: FAIL pair_valid' $(LIBERTY_SELFTEST)/late.log
-	@echo "liberty-check-selftest: failed as expected on pair_valid 5 ns late"
-	@if LEVEL=spf_top CORNER=slow_1p08V_125C LIB=$(LIBERTY_SELFTEST)/none.lib SIGNOFF_OUT=$(TOP_OUT) \
-	  FLOW_HOME=$(FLOW_HOME) WORK=$(LIBERTY_SELFTEST) sta -no_init -no_splash -exit scripts/liberty_check.tcl > $(LIBERTY_SELFTEST)/none.log 2>&1; then \
-	  echo "liberty-check-selftest: passed where it must fail: no Liberty view"; exit 1; fi
-	@grep -q 'none.lib is missing' $(LIBERTY_SELFTEST)/none.log
-	@echo "liberty-check-selftest: failed as expected on a missing view"

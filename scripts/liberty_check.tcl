@@ -1,8 +1,9 @@
 # Liberty view against sign-off
 
 # Run in sta, one corner a session. SIGNOFF_OUT is the folder of sign-off's
-# run on the database that the view LIB was written from.
-foreach name {LEVEL LIB CORNER SIGNOFF_OUT WORK} {
+# run on the database that the view LIB was written from, and PORT_SLACK the
+# port figures that signoff_port_slack.tcl timed on that run's layout.
+foreach name {LEVEL LIB CORNER SIGNOFF_OUT WORK PORT_SLACK} {
   if {![info exists ::env($name)]} {
     puts "liberty_check: FAIL $name is not set"
     exit 1
@@ -17,8 +18,10 @@ set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
 
 # A port's slack from the model may differ from sign-off's by this much
 set tolerance 0.05
+# The layout's figures may differ from sign-off's listed ones by rounding only
+set agreement 0.001
 
-foreach file [list $::env(LIB) $cells $report $timing/sta.tsv $timing/effective.sdc] {
+foreach file [list $::env(LIB) $cells $report $timing/sta.tsv $timing/effective.sdc $::env(PORT_SLACK)] {
   if {![file readable $file]} {
     puts "liberty_check: FAIL $file is missing"
     exit 1
@@ -90,8 +93,8 @@ while {[gets $file line] >= 0} {
         continue
       }
       set key [list $port $check]
-      if {![dict exists $signoff_slack $key] || $value < [dict get $signoff_slack $key]} {
-        dict set signoff_slack $key $value
+      if {![dict exists $signoff_slack $key] || $value < [lindex [dict get $signoff_slack $key] 0]} {
+        dict set signoff_slack $key [list $value $start]
       }
     }
   }
@@ -101,6 +104,53 @@ if {[dict size $references] == 0 || [dict size $signoff_slack] == 0} {
   puts "liberty_check: FAIL $timing/sta.tsv holds no reference or port slack"
   exit 1
 }
+
+# Read the figures timed on sign-off's layout
+# Each port check gets its worst path there. Where sign-off lists the same
+# check, the two must agree: an output's path exactly, an input's worst no
+# higher than the listed path.
+set file [open $::env(PORT_SLACK)]
+set lines [split [string trim [read $file]] "\n"]
+close $file
+set header "# $level $mode $corner [file normalize $::env(SIGNOFF_OUT)]"
+if {[lindex $lines 0] ne $header || [lindex $lines end] ne "# end"} {
+  puts "liberty_check: FAIL $::env(PORT_SLACK) is not a whole listing of $level $mode $corner on $::env(SIGNOFF_OUT)"
+  exit 1
+}
+set layout_slack [dict create]
+foreach line [lrange $lines 1 end-1] {
+  set fields [split $line "\t"]
+  if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 3]]} {
+    puts "liberty_check: FAIL unparsed line in $::env(PORT_SLACK): $line"
+    exit 1
+  }
+  lassign $fields port direction check value role start end
+  dict set layout_slack [list $port $check] [list $value $direction $start]
+}
+set over 0
+set agreed 0
+foreach key [lsort -dictionary [dict keys $signoff_slack]] {
+  lassign [dict get $signoff_slack $key] listed listed_start
+  if {![dict exists $layout_slack $key]} {
+    puts [format "liberty_check: FAIL %s %s has no path on the layout, sign-off lists %.3f ns" {*}$key $listed]
+    incr over
+    continue
+  }
+  lassign [dict get $layout_slack $key] value direction start
+  if {$direction eq "output"} {
+    set failed [expr {abs($value - $listed) > $agreement || $start ne $listed_start}]
+  } else {
+    set failed [expr {$value > $listed + $agreement}]
+  }
+  if {$failed} {
+    puts [format "liberty_check: FAIL %s %s on the layout %.3f ns from %s, sign-off lists %.3f ns from %s" \
+      {*}$key $value $start $listed $listed_start]
+    incr over
+  } else {
+    incr agreed
+  }
+}
+puts "liberty_check: $agreed of [dict size $signoff_slack] port checks that sign-off lists agree with the layout's, [dict size $layout_slack] timed there"
 
 # Constrain the wrapper as sign-off constrained the block
 # Sign-off's port delays count from a register's clock pin inside the block,
@@ -140,10 +190,8 @@ foreach line [split $text "\n"] {
   } elseif {[regexp {^set_false_path( -setup| -hold)? +-from (.*) -through (.*)$} $line match only from through]
     && ![regexp {get_(pins|cells|nets)|-to} $from] && ![regexp {get_(ports|cells|nets)|-to} $through]} {
     # A false path from ports through the block's inside pins has no
-    # counterpart in the model, which has no inside pins. Sign-off lists no
-    # slack of that check on the paths it covers, and an input fails only on
-    # a model slack above sign-off's, so leaving it out of the wrapper hides
-    # no difference.
+    # counterpart in the model, which has no inside pins. The layout is timed
+    # with it, so a model check that it should have removed still fails.
     set count [llength [regexp -all -inline {get_ports \{[^\}]+\}} $from]]
     puts "liberty_check: left out of the wrapper, false path$only from $count ports through inside pins"
     continue
@@ -162,20 +210,31 @@ set_cmd_units -time ns -capacitance fF
 read_sdc $sdc
 
 # Compare each port's slack
-# Each port is listed in the details file, and each bus and check is summed
-# up here. An input's paths into registers that sign-off lists under another
-# startpoint can make the model's worst lower than sign-off's listed one, so
-# only a higher slack fails for an input.
+# Every check that the model times or the layout has a path for is compared
+# with the layout's worst path, in both directions. Each port is listed in the
+# details file, and each bus and check is summed up here.
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set checks [dict create]
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports || $name in $bounded} continue
+  foreach check {setup hold} {
+    dict set checks [list $name $check] 1
+  }
+}
+foreach key [dict keys $layout_slack] {
+  if {[lindex $key 0] ni $bounded} {
+    dict set checks $key 1
+  }
+}
 set details $::env(WORK)/${level}_${mode}_${corner}_ports.txt
 set listing [open $details w]
-puts $listing [format "%-18s %-5s %9s %9s %9s" port check model sign-off difference]
+puts $listing [format "%-18s %-5s %9s %9s %9s %10s" port check model layout listed difference]
 set groups [dict create]
 set compared 0
-set over 0
-foreach key [lsort -dictionary [dict keys $signoff_slack]] {
+set largest {0 {}}
+foreach key [lsort -dictionary [dict keys $checks]] {
   lassign $key port check
-  if {$port in $bounded} continue
-  set expected [dict get $signoff_slack $key]
   set object [get_ports -quiet $port]
   if {[llength $object] == 0} {
     puts "liberty_check: FAIL the model has no port $port"
@@ -183,21 +242,31 @@ foreach key [lsort -dictionary [dict keys $signoff_slack]] {
     continue
   }
   set delay [expr {$check eq "setup" ? "max" : "min"}]
-  set direction [get_property $object direction]
-  if {$direction eq "output"} {
-    set paths [find_timing_paths -to $object -path_delay $delay]
-  } else {
-    set paths [find_timing_paths -from $object -path_delay $delay]
-  }
+  set side [expr {[get_property $object direction] eq "output" ? "-to" : "-from"}]
+  set paths [find_timing_paths $side $object -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  set layout [expr {[dict exists $layout_slack $key] ? [lindex [dict get $layout_slack $key] 0] : ""}]
+  if {[llength $paths] == 0 && $layout eq ""} continue
   if {[llength $paths] == 0} {
-    puts [format "liberty_check: FAIL %s %s has no path in the model, sign-off %.3f ns" $port $check $expected]
+    puts [format "liberty_check: FAIL %s %s has no path in the model, the layout %.3f ns" $port $check $layout]
     incr over
     continue
   }
-  set slack [get_property [lindex $paths 0] slack]
-  set difference [expr {$slack - $expected}]
-  set failed [expr {$difference > $tolerance || ($direction eq "output" && $difference < -$tolerance)}]
-  puts $listing [format "%-18s %-5s %9.3f %9.3f %+9.3f%s" $port $check $slack $expected $difference [expr {$failed ? " over" : ""}]]
+  set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+  if {$layout eq ""} {
+    puts [format "liberty_check: FAIL %s %s has no path on the layout, the model %.3f ns" $port $check $slack]
+    incr over
+    continue
+  }
+  set listed [expr {[dict exists $signoff_slack $key] ? [format %.3f [lindex [dict get $signoff_slack $key] 0]] : "-"}]
+  set difference [expr {$slack - $layout}]
+  set failed [expr {abs($difference) > $tolerance}]
+  if {$failed} {
+    puts [format "liberty_check: FAIL %s %s model %.3f ns, layout %.3f ns" $port $check $slack $layout]
+  }
+  puts $listing [format "%-18s %-5s %9.3f %9.3f %9s %+10.3f%s" $port $check $slack $layout $listed $difference [expr {$failed ? " over" : ""}]]
+  if {abs($difference) > abs([lindex $largest 0])} {
+    set largest [list $difference "$port $check"]
+  }
   incr compared
   incr over $failed
   dict lappend groups [list [regsub {\[\d+\]$} $port ""] $check] [list $difference $failed]
@@ -208,37 +277,12 @@ foreach group [lsort [dict keys $groups]] {
   set results [dict get $groups $group]
   set differences [lsort -real [lmap result $results {lindex $result 0}]]
   set failures [tcl::mathop::+ 0 {*}[lmap result $results {lindex $result 1}]]
-  puts [format "liberty_check: %s %-16s %-5s %4d ports, model minus sign-off %+.3f to %+.3f ns%s" \
+  puts [format "liberty_check: %s %-16s %-5s %4d ports, model minus layout %+.3f to %+.3f ns%s" \
     [expr {$failures > 0 ? "FAIL" : "pass"}] {*}$group [llength $results] [lindex $differences 0] [lindex $differences end] \
     [expr {$failures > 0 ? ", $failures over $tolerance ns" : ""}]]
 }
-puts "liberty_check: $compared port checks compared, each in $details"
-
-# Name the model's checks that sign-off lists no path for
-# Sign-off lists one path for each endpoint, so a port whose endpoints all
-# have a worse path from elsewhere has no figure of its own (s_axi_arvalid
-# hold at the fast corner, run release-1.0). Those checks are not compared.
-set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
-set unlisted {}
-foreach port [concat [all_inputs] [all_outputs]] {
-  set name [get_full_name $port]
-  if {$name in $clock_ports || $name in $bounded} continue
-  foreach check {setup hold} {
-    if {[dict exists $signoff_slack [list $name $check]]} continue
-    set delay [expr {$check eq "setup" ? "max" : "min"}]
-    if {[get_property $port direction] eq "output"} {
-      set paths [find_timing_paths -to $port -path_delay $delay]
-    } else {
-      set paths [find_timing_paths -from $port -path_delay $delay]
-    }
-    if {[llength $paths] > 0} {
-      lappend unlisted "$name $check"
-    }
-  }
-}
-if {[llength $unlisted] > 0} {
-  puts "liberty_check: not compared, the model times them and sign-off lists no path: [join $unlisted {, }]"
-}
+puts [format "liberty_check: %d port checks compared, largest difference %+.3f ns at %s, each in %s" \
+  $compared {*}$largest $details]
 if {[llength $bounded] > 0} {
   puts "liberty_check: not compared, bounded by set_max_delay: [join $bounded {, }]"
 }
@@ -282,8 +326,12 @@ foreach clock [lmap object [all_clocks] {get_name $object}] {
   }
 }
 
+if {$compared == 0} {
+  puts "liberty_check: FAIL $level $corner, no port check compared"
+  exit 1
+}
 if {$over > 0} {
-  puts "liberty_check: FAIL $level $corner, $over figures differ by more than $tolerance ns"
+  puts "liberty_check: FAIL $level $corner, $over checks failed"
   exit 1
 }
 puts "liberty_check: pass $level $corner, every figure within $tolerance ns"
