@@ -398,7 +398,10 @@ Partition ``k`` registers, base ``0x100 * (k + 1)``, offsets below:
      - 0
      - Longest lookup phase since cleared, in cycles from the partition's strobe
        that closes the window (see the specification, Latency). A window cut by the
-       deadline counts 49.
+       deadline counts 49. A window's figure follows from its seeds and their
+       candidates by the take and handoff rules of the specification (Lookup
+       schedule, Seed take and handoff), and from the round-robin pointers left by earlier windows since
+       the last core reset.
    * - ``0xE4``
      - ``SEED_LAT_MAX``
      - MON
@@ -412,6 +415,12 @@ the sector ranges, each partition's ``BASE``, ``SCALE``, ``GAIN``, ``DUP`` and `
 and a commit, all before the first strobe. The four partitions are identical and hold
 no sector number of their own. Until the first commit every stub lies in no sector and
 is counted in ``UNASSIGNED``, except stubs with phi 0.
+
+The pace at which a partition takes its seeds shows only in ``LOOKUP_MAX`` and
+``DEADLINE``, and in the pairs that a window cut by the deadline loses.
+``SEED_LAT_MAX`` does not show it, because seed issue is counted back from the
+seed's first cycle in an engine, and neither does the timing at the ``pair_``
+ports, because a window's pairs leave after its copy cycle in bend order.
 
 Requests that meet
 ------------------
@@ -440,10 +449,15 @@ Requests that meet
    * - Counters
      - A clear and an increment in the same cycle
      - The clear wins, and the counter reads 0.
+   * - Seed handoff
+     - Several window engines can take the next projected seed
+     - An idle engine (no active and no waiting seed) is chosen if there is one,
+       else one with a free waiting slot, round-robin: the engine after the last one
+       handed a seed goes first. After a core reset engine 1 goes first.
    * - Bank arbiter
      - Several window engines request one bank in one cycle
      - One is granted, round-robin: the engine after the last one granted at that
-       bank goes first.
+       bank goes first. After a core reset engine 1 goes first.
    * - Bank macro
      - Write (port A) and read (port B) of one bank in one cycle
      - Always different halves, because reads of a half end at the lookup deadline

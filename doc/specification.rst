@@ -181,6 +181,54 @@ one engine a cycle, round-robin. The grant and the address reach the macro pins 
 the same cycle. One check unit per bank checks the candidate read from that bank
 against the seed of the engine that was granted.
 
+Seed take and handoff
+^^^^^^^^^^^^^^^^^^^^^
+
+A seed passes three projector stages before it reaches an engine: the take stage,
+which reads it from the seed buffer, the projection stage and the window stage,
+which finds its window bins and their counts. Each stage holds one seed and passes
+it on when the next stage is empty or passes its own seed on in the same cycle. The
+take stage holds its seed for one more cycle when a register read of ``TOL`` takes
+the tolerance table (see the interface document, Requests that meet).
+
+Each engine has an active seed, whose reads it presents, and a waiting slot for one
+more seed. The window stage hands its seed on in any cycle in which some engine's
+waiting slot is empty. It picks an idle engine (no active and no waiting seed) if
+there is one, and otherwise any engine with an empty waiting slot. Among those it
+takes the first after the engine last handed a seed, in the order 0, 1, 2, 3, 0.
+The seed becomes active in the next cycle if the engine's active seed leaves in the
+handoff cycle or the engine has none, and otherwise waits. An active seed leaves in
+the cycle in which its last read is granted, and the waiting seed becomes active in
+the next cycle, so an engine loses no cycle between two seeds. A seed without
+candidates is active for one cycle.
+
+Each bank arbiter grants in the same round-robin order, starting after the engine
+last granted at that bank. The handoff pointer and the four arbiter pointers are
+set to engine 0 by a core reset, so engine 1 goes first, and they carry over from
+one window to the next.
+
+An engine counts the expected read cycles of its active seed. The count is loaded
+with the seed's largest number of candidates in one bank (both window bins of that
+bank together) when the seed becomes active. It goes down by 1 in every cycle in
+which reads are open (cycles 8 to 47), whether or not the seed's reads are granted,
+and stops at 0. An engine is ready when its waiting slot is empty and it has no
+active seed or the count of its active seed is at most 4.
+
+The take stage takes the window's next seed in cycles 3 to 47 when it is empty or
+passes its seed on in the same cycle, and when fewer seeds are in the three stages
+than engines are ready. A seed that meets no wait becomes active four cycles after
+it is taken, so a seed taken when an engine's count reaches 4 can follow that
+engine's active seed without a gap. The first seeds of a window are taken in cycles
+3 to 6, one for each idle engine.
+
+The lookup figure of every window (``LOOKUP_MAX``) and its ``DEADLINE`` count follow
+from these rules, the seeds in buffer order and each seed's candidates per bank.
+The reference model steps through them cycle by cycle and gives both exactly, for
+windows with and without deadline drops, as long as no register read of ``TOL`` has
+held the take stage since the last core reset. After such a cycle the figures of
+that window and, through the pointers, of later windows can differ from the
+model's.
+
 Latency
 ~~~~~~~
 
@@ -837,7 +885,10 @@ the window needs about 30 x 3.75 = 112 reads, 28 in each bank, before the bins
 outside the sector are skipped. Because every window holds exactly two bins of each
 bank, the reads spread evenly, and the lookup phase is expected near 8 + 28 cycles plus
 a few cycles of conflicts, against the bound of 48. These are estimates, and the
-workload run measures the figure (``lookup_cycles``).
+workload run measures the figure (``lookup_cycles``). The reference model, which
+follows Seed take and handoff, gives ``LOOKUP_MAX`` of 37, 39, 41 and 35 cycles for
+partitions 0 to 3 over the 12 windows of the ``workload`` run (``python3
+model/gen_cases.py``), and that run reads the same four values from the RTL.
 
 The random workload spreads seeds and stubs unevenly. A short calculation (uniform
 stubs, reads counted per bank, no arbitration losses) puts about one sector window in
@@ -996,18 +1047,23 @@ window. Its runs take under 40 seconds together.
    * - ``workload``
      - design workload, ``pair_ready`` high
      - every window against the model, each true pair reported once (event-level
-       check), ``FIGURE lookup_cycles``, ``dropped_stubs`` and ``readout_latency``,
-       the activity for power (R1, R9)
+       check), ``LOOKUP_MAX`` of each partition equal to the model's,
+       ``FIGURE lookup_cycles``, ``dropped_stubs`` and ``readout_latency``, the
+       activity for power (R1, R9)
    * - ``latency``
      - isolated seeds with one to four candidates in distinct banks, then after a
        core reset probe seeds on every window edge and three first seeds sharing one
-       bank
+       bank, then after another core reset eight pacing windows of 10 to 18 seeds,
+       most of them with 2 to 6 candidates in one bank
      - ``FIGURE seed_latency`` from ``SEED_LAT_MAX``, bound 10, read exactly after
        each lookup (8 for a window's first seeds, 7 for later ones), window bins and
-       z neighbors against the model, round-robin shares of a shared bank (R2)
+       z neighbors against the model, round-robin shares of a shared bank (R2), and
+       ``LOOKUP_MAX`` of each partition read and cleared after every pacing window,
+       equal to the model's (Seed take and handoff)
    * - ``random``
      - random workload
-     - pairs consistent with the model, drop counts printed (R9)
+     - pairs consistent with the model, ``DEADLINE`` and ``LOOKUP_MAX`` of each
+       partition equal to the model's, drop counts printed (R9)
    * - ``overflow``
      - every overflow point, a one-bank burst into a write FIFO, full bins past the
        deadline
@@ -1036,6 +1092,16 @@ window. Its runs take under 40 seconds together.
        every sector bound and one bin beyond
      - every window against the setting it opened with, ``DUP`` and ``BIN_RANGE``
        (R8, R10)
+
+Every run except ``burst`` and ``config``, whose register reads of ``TOL`` meet
+takes, reads ``LOOKUP_MAX`` and ``DEADLINE`` of each partition after its traffic
+and compares them with the model. The pacing windows are chosen with the model so
+that the figure of at least one window moves when one engine's ready limit of 4
+becomes 0, 3, 5, 6, 12 or 20, when its waiting slot is left out of its readiness,
+when the take stage allows one seed more or one fewer in flight, when the handoff
+does not prefer idle engines, or when one engine starts a seed from its waiting slot
+with bit 0 of the count stuck at 1 or bit 2 stuck at 0. In the last four windows
+seeds wait in waiting slots behind bank conflicts.
 
 The same runs pass on the synthesized netlist and on the routed netlist, from random
 start states and from all ones, so both latency bounds and the workload result are shown

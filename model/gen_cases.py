@@ -124,8 +124,10 @@ def layout_ops(layout, previous, line):
     return ops
 
 
-def counter_ops(windows, deadline_free=True, extra=None):
-    """Reads of every counter after the traffic, exact where the model is exact."""
+def counter_ops(windows, deadline_free=True, extra=None, lookup_exact=True):
+    """Reads of every counter after the traffic, exact where the model is exact. The
+    lookup figures and deadline drops are exact unless a register read of TOL met a
+    take, which lookup_exact=False leaves to be shown."""
     extra = extra or {}
     ops = [Op(READ, CTRL, 0, AFTER)]
     unassigned = sum(w.unassigned for w in windows)
@@ -138,14 +140,22 @@ def counter_ops(windows, deadline_free=True, extra=None):
         ops.append(Op(READ, part(k, BIN_RANGE), totals["bin_range"], AFTER))
         ops.append(Op(READ, part(k, FIFO_FULL), totals["fifo_full"], AFTER))
         key = part(k, DEADLINE)
-        ops.append(extra.get(key, Op(READ if deadline_free else SHOW, key, 0, AFTER)))
+        if lookup_exact:
+            dropped = sum(w.partitions[k].deadline for w in windows)
+            ops.append(extra.get(key, Op(READ, key, dropped, AFTER)))
+        else:
+            ops.append(extra.get(key, Op(READ if deadline_free else SHOW, key, 0, AFTER)))
         key = part(k, QUEUE_FULL)
         kind = READ if deadline_free else READ | DEADLINE_TOLERANT
         ops.append(extra.get(key, Op(kind, key, totals["queue_full"], AFTER)))
         key = part(k, PAIR_DROP)
         ops.append(extra.get(key, Op(READ, key, 0, AFTER)))
         key = part(k, LOOKUP_MAX)
-        ops.append(extra.get(key, Op(SHOW, key, 0, AFTER)))
+        if lookup_exact:
+            longest = max([w.partitions[k].lookup_cycles for w in windows] + [0])
+            ops.append(extra.get(key, Op(READ, key, longest, AFTER)))
+        else:
+            ops.append(extra.get(key, Op(SHOW, key, 0, AFTER)))
         key = part(k, SEED_LAT_MAX)
         ops.append(extra.get(key, Op(SHOW, key, 0, AFTER)))
     return ops
@@ -696,6 +706,98 @@ def build_lookup_windows():
     return segment
 
 
+# Pacing windows: one-bank seeds of 2 to 6 candidates and a few of several
+# banks, in orders chosen with the model so that the figure of at least one
+# window moves when one engine's ready limit of 4 becomes 0, 3, 5, 6, 12 or
+# 20, when its waiting slot is left out of its readiness, when the take stage
+# allows one seed more or one fewer in flight, or when the handoff does not
+# prefer idle engines. The last four windows add seeds that wait in a
+# waiting slot behind bank conflicts, so that the count a waiting seed starts
+# with moves the figure too (bit 0 stuck at 1 or bit 2 stuck at 0, in any
+# one engine). Each window gives, per region, the candidates in each bank,
+# then the region of each seed in take order. Regions 0 to 3 are phi bins 4r
+# to 4r + 3 with z bins 0 and 1, regions 4 to 7 the same phi bins with z bins
+# 2 and 3, so no two regions share a bin.
+PACING_WINDOWS = [
+    ({0: (0, 0, 0, 6), 3: (2, 0, 0, 0), 5: (0, 0, 5, 0), 6: (0, 6, 0, 0), 7: (4, 0, 0, 0)},
+     [6, 5, 0, 6, 6, 7, 5, 7, 3, 5, 5, 6, 7, 3, 6, 7]),
+    ({0: (0, 0, 0, 5), 1: (0, 0, 5, 0), 4: (0, 6, 0, 0), 6: (0, 0, 0, 2), 7: (6, 1, 6, 1)},
+     [4, 6, 7, 6, 6, 4, 0, 1, 6, 4, 1, 4, 6, 7]),
+    ({2: (0, 0, 5, 0), 3: (10, 12, 5, 7), 4: (6, 0, 0, 0), 5: (2, 0, 0, 0), 7: (0, 0, 0, 6)},
+     [5, 2, 4, 5, 5, 7, 3, 2, 7, 2, 2, 3, 7, 5]),
+    ({0: (0, 5, 0, 0), 1: (6, 0, 0, 5), 4: (0, 6, 0, 0), 5: (0, 0, 5, 0), 6: (6, 0, 0, 0)},
+     [5, 5, 6, 6, 5, 5, 6, 0, 0, 5, 6, 4, 1, 6]),
+    ({1: (2, 0, 4, 0), 2: (6, 0, 0, 6), 3: (0, 0, 0, 3), 4: (0, 2, 0, 0), 5: (0, 0, 0, 2), 6: (0, 6, 0, 0)},
+     [1, 4, 4, 3, 5, 2, 2, 4, 3, 1, 1, 2, 1, 6, 6, 5, 3, 1]),
+    ({0: (0, 5, 0, 0), 3: (0, 3, 0, 0), 4: (0, 0, 6, 0), 6: (0, 0, 0, 16)},
+     [4, 0, 3, 0, 0, 4, 6, 4, 3, 0, 3]),
+    ({1: (0, 5, 0, 0), 4: (4, 0, 0, 0), 5: (0, 0, 6, 0), 6: (0, 0, 0, 6), 7: (4, 0, 0, 0)},
+     [5, 6, 1, 5, 5, 4, 7, 6, 7, 1, 5, 1, 7, 5, 4, 1]),
+    ({3: (0, 16, 0, 0), 4: (0, 0, 0, 6), 5: (2, 2, 0, 0), 7: (0, 0, 4, 0)},
+     [7, 4, 3, 3, 7, 4, 4, 4, 4, 5]),
+]
+# Long enough to read and clear LOOKUP_MAX of all four partitions between lookups
+PACING_WINDOW_CYCLES = 300
+PACING_READ_DELAY = 60
+
+
+def pacing_stubs(base, regions, seed_regions):
+    """Seeds of bend 0, which lookup_tolerance rejects, and the outer stubs of each
+    region's bins. A bank's candidates fill its lower bin first, 8 at most."""
+    seeds = []
+    for index, region in enumerate(seed_regions):
+        first_bin = 4 * (region % 4)
+        z = 256 * (0 if region < 4 else 2) + 128 + 8 * (index % 16)
+        seeds.append(m.make_stub(base + 256 * (first_bin + 2) + 64 + index, z, 0, index & 7))
+    outers = []
+    for region, counts in sorted(regions.items()):
+        first_bin = 4 * (region % 4)
+        for bank, count in enumerate(counts):
+            zb = (0 if region < 4 else 2) + (bank >> 1)
+            for upper, slots in ((0, min(count, BIN_SLOTS)), (1, count - min(count, BIN_SLOTS))):
+                pb = first_bin + (bank & 1) + 2 * upper
+                for slot in range(slots):
+                    outers.append(m.make_stub(base + 256 * pb + 16 * slot + 5, 256 * zb + 20 + 24 * slot, 3, slot))
+    return seeds, outers
+
+
+def build_pacing():
+    layout = lookup_layout()
+    tolerance = [lookup_tolerance()] * 4
+    lines = []
+    for regions, seed_regions in PACING_WINDOWS:
+        seeds = []
+        outers = []
+        for sector in range(4):
+            sector_seeds, sector_outers = pacing_stubs(layout.base[sector], regions, seed_regions)
+            seeds.append(sector_seeds)
+            outers.append(sector_outers)
+        lines += lookup_window(seeds, outers, PACING_WINDOW_CYCLES)
+    lines.append(idle_line(1))
+    starts = [index for index, line in enumerate(lines) if line[0]]
+    segment = Segment("seg0", lines, constant(layout), constant(tolerance), config_ops(layout, tolerance))
+
+    # Read and clear LOOKUP_MAX after every lookup but the last, whose figure
+    # the reads after the traffic check
+    for window, (regions, seed_regions) in zip(segment.windows, PACING_WINDOWS):
+        for sector, part_window in enumerate(window.partitions):
+            expected = [regions[region] for region in seed_regions]
+            assert bank_reads(part_window, layout, sector) == [sum(c[b] for c in expected) for b in range(4)]
+            assert not part_window.pairs and part_window.deadline == 0
+        assert len(set(p.lookup_cycles for p in window.partitions)) == 1
+        segment.expect_exact(window)
+        if window.number + 1 < len(PACING_WINDOWS):
+            for k in range(4):
+                line = starts[window.number + 1] + PACING_READ_DELAY
+                segment.ops.append(Op(READ, part(k, LOOKUP_MAX), window.partitions[k].lookup_cycles, line))
+                segment.ops.append(Op(WRITE, part(k, LOOKUP_MAX), 0, line))
+    last = segment.windows[-1]
+    extra = {part(k, LOOKUP_MAX): Op(READ, part(k, LOOKUP_MAX), last.partitions[k].lookup_cycles, AFTER)
+             for k in range(4)}
+    segment.ops += counter_ops(segment.windows, extra=extra)
+    return segment
+
+
 def build_random(windows=10, seed=2026):
     rng = random.Random(seed)
     layout = workload_layout()
@@ -836,11 +938,7 @@ def build_overflow():
             segment.expect_range(window, [], window.merged(), TOLERATES_DEADLINE)
         else:
             segment.expect_exact(window)
-    extra = {part(1, DEADLINE): Op(READ_MIN, part(1, DEADLINE), 1, AFTER),
-             part(1, LOOKUP_MAX): Op(READ, part(1, LOOKUP_MAX), 49, AFTER),
-             part(2, DEADLINE): Op(SHOW, part(2, DEADLINE), 0, AFTER),
-             part(2, LOOKUP_MAX): Op(SHOW, part(2, LOOKUP_MAX), 0, AFTER)}
-    segment.ops += counter_ops(segment.windows, extra=extra)
+    segment.ops += counter_ops(segment.windows)
 
     w = segment.windows
     assert w[3].partitions[2].counts["seed_full"] == 90 - m.SEED_DEPTH
@@ -851,6 +949,7 @@ def build_overflow():
     assert w[8].unassigned > 0
     assert 0x8000 <= sum(window.partitions[1].counts["bin_range"] for window in w) < 0x10000
     assert len(w[4].partitions[1].pairs) == 0 and w[4].partitions[1].reads > 1000
+    assert w[4].partitions[1].deadline > 0 and w[4].partitions[1].lookup_cycles == m.DEADLINE_LOOKUP
     assert all(p.reads < 200 for k, p in enumerate(w[4].partitions) if k != 1)
     return segment
 
@@ -903,7 +1002,7 @@ def build_burst(windows=16):
         counts = [len(p.pairs) for p in window.partitions]
         assert counts == [16 if window.number % 2 == 0 else 8] * 4, counts
         segment.expect_exact(window)
-    segment.ops += counter_ops(segment.windows)
+    segment.ops += counter_ops(segment.windows, lookup_exact=False)
     return segment
 
 
@@ -1073,7 +1172,7 @@ def build_config():
         ops.append(Op(READ_ERR, addr, 0, AFTER))
     for addr in (0x00C, 0x1F0, 0x600):
         ops.append(Op(WRITE_ERR, addr, 0x5A5A, AFTER))
-    segment.ops += counter_ops(segment.windows)
+    segment.ops += counter_ops(segment.windows, lookup_exact=False)
     ops = segment.ops
     ops.append(Op(WRITE, CTRL, 1, AFTER))
     ops.append(Op(READ, CTRL, 1, AFTER))
@@ -1156,6 +1255,7 @@ def main():
     runs = {}
     runs["workload"] = [build_workload()]
     runs["latency"] = [build_latency(), build_lookup_windows()]
+    runs["pacing"] = [build_pacing()]
     runs["random"] = [build_random()]
     runs["overflow"] = [build_overflow()]
     runs["burst"] = [build_burst()]

@@ -131,6 +131,8 @@ class PartitionWindow:
     pairs: list = field(default_factory=list)
     reads: int = 0
     counts: dict = field(default_factory=lambda: {name: 0 for name in COUNTERS})
+    lookup_cycles: int = 0
+    deadline: int = 0
 
     def kept(self):
         return min(len(self.pairs), QUEUE_DEPTH)
@@ -247,25 +249,155 @@ def run(lines, layout_for, tolerance_for, seed_depth=SEED_DEPTH):
                 part.bins.setdefault((phibin, zbin), []).append(identity)
 
     # Look up every closed window
+    states = [LookupState() for _ in range(SECTORS)]
     for window in windows:
-        lookup(window)
+        lookup(window, states)
     return windows
 
 
-def lookup(window):
+def lookup(window, states):
     layout = window.layout
     for sector, part in enumerate(window.partitions):
         gain = layout.gain[sector]
+        seed_reads = []
         for seed_identity in part.seeds:
             seed = seed_identity[2]
+            per_bank = [0] * BANKS
             for key in partner_bins(seed, layout.base[sector], layout.scale[sector], gain):
                 for outer_identity in part.bins.get(key, []):
                     part.reads += 1
+                    per_bank[bank_of(*key)] += 1
                     outer = outer_identity[2]
                     if accepts(seed, outer, gain, window.tolerance[sector],
                                layout.dup_enable[sector], layout.dup_limit[sector]):
                         part.pairs.append(make_pair(seed, outer))
+            seed_reads.append(per_bank)
         part.counts["queue_full"] = max(0, len(part.pairs) - QUEUE_DEPTH)
+        part.lookup_cycles, part.deadline = lookup_schedule(seed_reads, states[sector])
+
+
+# Lookup schedule of one partition, cycle by cycle, with cycles counted from
+# the partition's strobe that closes the window. It is exact for windows with
+# and without deadline drops while no register read of TOL has held the take
+# stage since the last core reset. Such a read is not modelled, and its lost
+# cycle reaches later windows through the round-robin pointers.
+
+TAKE_FIRST = 3
+READS_FIRST = 8
+READS_LAST = 47
+DEADLINE_CYCLE = 48
+DEADLINE_LOOKUP = 49
+ENGINES = 4
+EARLY_TAKE_READS = 4
+
+
+@dataclass
+class LookupState:
+    """Round-robin pointers of one partition, which only a core reset clears."""
+    handoff_last: int = 0
+    grant_last: list = field(default_factory=lambda: [0] * BANKS)
+
+
+@dataclass
+class Engine:
+    active: bool = False
+    reads: list = field(default_factory=lambda: [0] * BANKS)
+    reads_left: int = 0
+    waiting: list = None
+
+    def ready(self):
+        return self.waiting is None and (not self.active or self.reads_left <= EARLY_TAKE_READS)
+
+
+def round_robin(last, candidates):
+    """The first of the candidates after last, with last itself at the end."""
+    for step in range(1, ENGINES + 1):
+        index = (last + step) % ENGINES
+        if index in candidates:
+            return index
+    return None
+
+
+def lookup_schedule(seed_reads, state):
+    """Take, projection, handoff and bank reads of one window's seeds, given
+    each seed's candidates per bank. Updates state and returns the LOOKUP_MAX
+    figure of the window and the seeds dropped at the deadline."""
+    engines = [Engine() for _ in range(ENGINES)]
+    stages = [None, None, None]
+    taken = 0
+    last_read = None
+
+    for cycle in range(TAKE_FIRST, DEADLINE_CYCLE + 1):
+        reads_open = READS_FIRST <= cycle <= READS_LAST
+
+        # Grant each bank to one requesting engine
+        grants = [None] * BANKS
+        if reads_open:
+            for bank in range(BANKS):
+                requests = [e for e, engine in enumerate(engines) if engine.active and engine.reads[bank]]
+                grants[bank] = round_robin(state.grant_last[bank], requests)
+        if any(grant is not None for grant in grants):
+            last_read = cycle
+
+        # An active seed leaves in the cycle of its last grant
+        free = []
+        for e, engine in enumerate(engines):
+            done = all(engine.reads[b] == 0 or (engine.reads[b] == 1 and grants[b] == e) for b in range(BANKS))
+            free.append(not engine.active or done)
+
+        if cycle == DEADLINE_CYCLE:
+            unfinished = sum(1 for stage in stages if stage is not None)
+            for e, engine in enumerate(engines):
+                unfinished += (engine.waiting is not None) + (engine.active and not free[e])
+            dropped = len(seed_reads) - taken + unfinished
+            return (DEADLINE_LOOKUP if dropped else (0 if last_read is None else last_read + 1)), dropped
+
+        # Projector moves, handoff and take
+        open_slots = [e for e, engine in enumerate(engines) if engine.waiting is None]
+        idle = [e for e in open_slots if not engines[e].active]
+        window_move = stages[2] is not None and bool(open_slots)
+        project_move = stages[1] is not None and (stages[2] is None or window_move)
+        take_move = stages[0] is not None and (stages[1] is None or project_move)
+        in_flight = sum(1 for stage in stages if stage is not None)
+        ready = sum(1 for engine in engines if engine.ready())
+        take = taken < len(seed_reads) and (stages[0] is None or take_move) and in_flight < ready
+        target = round_robin(state.handoff_last, idle or open_slots) if window_move else None
+
+        # Engines
+        for e, engine in enumerate(engines):
+            handed = seed_reads[stages[2]] if target == e else None
+            for bank in range(BANKS):
+                if grants[bank] == e:
+                    engine.reads[bank] -= 1
+            if reads_open and engine.reads_left:
+                engine.reads_left -= 1
+            if free[e]:
+                engine.active = False
+                start = handed if handed is not None else engine.waiting
+                if start is not None:
+                    engine.active = True
+                    engine.reads = list(start)
+                    engine.reads_left = max(start)
+                    if handed is None:
+                        engine.waiting = None
+            elif handed is not None:
+                engine.waiting = handed
+
+        # Arbiters and projector
+        for bank in range(BANKS):
+            if grants[bank] is not None:
+                state.grant_last[bank] = grants[bank]
+        if target is not None:
+            state.handoff_last = target
+        if window_move:
+            stages[2] = None
+        if project_move:
+            stages[2], stages[1] = stages[1], None
+        if take_move:
+            stages[1], stages[0] = stages[0], None
+        if take:
+            stages[0] = taken
+            taken += 1
 
 
 # Event-level pairing

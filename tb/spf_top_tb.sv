@@ -242,9 +242,9 @@ module spf_top_tb;
   int last_entry = -1;
   int deferred_short = 0;
 
-  task automatic load_segment(input string segment);
+  task automatic load_segment(input string segment, input string folder = "");
     string prefix;
-    prefix = $sformatf("%s/%s/%s", cases, test, segment);
+    prefix = $sformatf("%s/%s/%s", cases, folder == "" ? test : folder, segment);
     seg_name = segment;
     size_mem[3] = '1;
     $readmemh({prefix, "_sizes.hex"}, size_mem);
@@ -291,7 +291,7 @@ module spf_top_tb;
     segment_aborted = 1'b0;
     expect_active = 1'b1;
     $display("[%0d] segment %s/%s: %0d lines, %0d windows, %0d listed pairs, %0d register operations",
-             core_cycle, test, segment, seg_lines, seg_windows, seg_pairs, seg_ops);
+             core_cycle, folder == "" ? test : folder, segment, seg_lines, seg_windows, seg_pairs, seg_ops);
   endtask
 
   function automatic int entry_flags(input int e);
@@ -920,8 +920,8 @@ module spf_top_tb;
     end
   endtask
 
-  task automatic run_segment(input string segment);
-    load_segment(segment);
+  task automatic run_segment(input string segment, input string folder = "");
+    load_segment(segment, folder);
     driven_line = -1;
     $display("[%0d] %s: register set-up", core_cycle, segment);
     run_ops(PREFIX);
@@ -1059,7 +1059,10 @@ module spf_top_tb;
 
   // SEED_LAT_MAX is read and cleared after every lookup of seg0, so the
   // figure is the largest value read. seg1 then checks window bins and bank
-  // sharing from a fresh configuration.
+  // sharing from a fresh configuration, and the pacing segment the lookup
+  // figure of every window. Both start from a core reset, because the
+  // round-robin pointers of the handoff and the arbiters carry over between
+  // windows.
   task automatic run_latency();
     run_segment("seg0");
     $display("FIGURE seed_latency %0d", seed_latency_max);
@@ -1074,6 +1077,12 @@ module spf_top_tb;
     pulse_reset(1'b1, 1'b0);
     repeat (8) @(negedge core_clk);
     run_segment("seg1");
+
+    $display("[%0d] core reset before the pacing windows", core_cycle);
+    @(negedge core_clk);
+    pulse_reset(1'b1, 1'b0);
+    repeat (8) @(negedge core_clk);
+    run_segment("seg0", "pacing");
   endtask
 
   task automatic run_random();
