@@ -31,10 +31,12 @@ all: sector-place
 # stage reruns when an input's content changes and never for its date alone.
 # The third argument names the key folder of a level other than the partition.
 # A key that hashes an earlier key waits for it, so parallel make reads it whole.
+# Paths inside the checkout are written relative to it, so that a checkout laid
+# elsewhere keeps its build folder's stages.
 define content_key
 $(or $(3),$(SECTOR_KEYS))/$(1).key: FORCE $(filter %.key,$(2))
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@sha256sum $(2) | sed 's|  $(CURDIR)/|  |' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "key $(1) changed"; fi
 endef
 
@@ -45,7 +47,7 @@ $(eval $(call content_key,global_place,$(SECTOR_KEYS)/floorplan.key flow/scripts
   flow/scripts/placement.tcl flow/spf_sector/layer_rc.tcl))
 $(eval $(call content_key,place,$(SECTOR_KEYS)/global_place.key flow/scripts/placement_report.tcl \
   flow/scripts/sector_pin_buffers.tcl flow/scripts/macro_pin_buffers.tcl flow/scripts/connect_supplies.tcl))
-$(eval $(call content_key,abstract,$(SECTOR_KEYS)/final.key flow/scripts/sector_abstract.tcl flow/scripts/pin_order.tcl flow/spf_sector/bands.tcl constraints/spf_sector.sdc))
+$(eval $(call content_key,abstract,$(SECTOR_KEYS)/eco.key flow/scripts/sector_abstract.tcl flow/scripts/pin_order.tcl flow/spf_sector/bands.tcl constraints/spf_sector.sdc))
 $(eval $(call content_key,cts,$(SECTOR_KEYS)/place.key flow/scripts/sector_cts.tcl flow/scripts/clock_sinks.tcl \
   flow/scripts/sector_report.tcl))
 $(eval $(call content_key,global_route,$(SECTOR_KEYS)/cts.key flow/scripts/sector_route_layers.tcl flow/spf_sector/bands.tcl \
@@ -144,39 +146,45 @@ $(SECTOR_ECO_RESULTS)/6_final.gds: $(SECTOR_ECO1_RESULTS)/6_final.gds $(SECTOR_K
 	$(SECTOR_FLOW) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 sector-eco: $(SECTOR_ECO_RESULTS)/6_final.gds
 
-# Abstracts for the top
-# The ECO's database is the partition's result. The LEF and pin order come
-# from one session and each corner's Liberty from a session of its own.
+# Abstract for the top
+# The ECO's database is the partition's result. Its LEF and pin order go
+# beside the hand-off Liberty views (mk/signoff_views.mk), and the top reads
+# all of them from there.
 SECTOR_ABSTRACT_ODB := $(SECTOR_ECO_RESULTS)/6_final.odb
-SECTOR_ABSTRACT = FLOW_HOME=$(FLOW_HOME) ODB=$(SECTOR_ABSTRACT_ODB) RESULTS=$(SECTOR_ECO_RESULTS) \
-  SDC_FILE=constraints/spf_sector.sdc openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/sector_abstract.tcl
+SECTOR_HANDOFF_VIEWS := $(SECTOR_WORK)/handoff_views
 $(SECTOR_ABSTRACT_ODB): $(SECTOR_ECO_RESULTS)/6_final.gds
-$(SECTOR_ECO_RESULTS)/spf_sector.lef: $(SECTOR_ABSTRACT_ODB) $(SECTOR_KEYS)/abstract.key
-	@echo "sector: abstracts"
-	@mkdir -p $(SECTOR_WORK)/logs
-	for view in slow typ fast lef; do \
-	  VIEW=$$view $(SECTOR_ABSTRACT) > $(SECTOR_WORK)/logs/abstract_$$view.log 2>&1 || \
-	    { tail -20 $(SECTOR_WORK)/logs/abstract_$$view.log; exit 1; }; \
-	  grep '^sector_abstract: wrote' $(SECTOR_WORK)/logs/abstract_$$view.log; \
-	done
-sector-abstract: $(SECTOR_ECO_RESULTS)/spf_sector.lef
+$(SECTOR_HANDOFF_VIEWS)/spf_sector.lef: $(SECTOR_ABSTRACT_ODB) $(SECTOR_KEYS)/abstract.key
+	@echo "sector: abstract"
+	@mkdir -p $(SECTOR_WORK)/logs $(SECTOR_HANDOFF_VIEWS)
+	VIEW=lef FLOW_HOME=$(FLOW_HOME) ODB=$(SECTOR_ABSTRACT_ODB) RESULTS=$(SECTOR_HANDOFF_VIEWS) SDC_FILE=constraints/spf_sector.sdc \
+	  openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/sector_abstract.tcl > $(SECTOR_WORK)/logs/abstract_lef.log 2>&1 || \
+	  { tail -20 $(SECTOR_WORK)/logs/abstract_lef.log; exit 1; }
+	grep '^sector_abstract: wrote' $(SECTOR_WORK)/logs/abstract_lef.log
+sector-abstract: $(SECTOR_HANDOFF_VIEWS)/spf_sector.lef
 
 # Top level
-# The partition enters as its abstract, whose files are part of the keys.
-# TOP_SECTOR_VIEWS is the folder of the partition's LEF and Liberty views. By
-# default they are the partition's own results, built by its rules; from any
-# other folder they are read as they are and no rule rebuilds the partition.
-TOP_SECTOR_VIEWS ?= $(SECTOR_ECO_RESULTS)
+# The partition enters as its abstract and its hand-off Liberty views, which
+# time its final database on sign-off's extraction, and their files are part
+# of the keys. Every top stage reads them: synthesis the slow view, the
+# floorplan the LEF, placement and every later stage the slow and fast views,
+# the clock tree also the partition's clock latency beside them. The same
+# views go to sign-off, the ECO, the top's own views and chip integration.
+# TOP_SECTOR_VIEWS names another folder of views (the placed partition's in
+# CI), which is read as it is, and no rule then rebuilds the partition.
+TOP_SECTOR_VIEWS ?= $(SECTOR_HANDOFF_VIEWS)
 TOP_VIEWS := $(abspath $(TOP_SECTOR_VIEWS))
+TOP_SECTOR_GDS := $(if $(filter $(TOP_VIEWS),$(abspath $(SECTOR_HANDOFF_VIEWS))),$(SECTOR_ECO_RESULTS)/6_final.gds)
 TOP_CONFIG := $(abspath flow/spf_top/config.mk)
 TOP_WORK := $(abspath build/spf_top)
 TOP_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/$(PLATFORM)/spf_top/base
 TOP_KEYS := $(TOP_WORK)/keys
 TOP_FLOW := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) SECTOR_ABSTRACT_DIR=$(TOP_VIEWS)
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) SECTOR_ABSTRACT_DIR=$(TOP_VIEWS) \
+  SECTOR_GDS=$(TOP_SECTOR_GDS)
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/spf_top.json"))["files"]))')
 SECTOR_VIEWS := $(addprefix $(TOP_VIEWS)/spf_sector,.lef _slow.lib _fast.lib)
+SECTOR_LATENCY := $(addprefix $(TOP_VIEWS)/spf_sector_,slow_latency.txt fast_latency.txt)
 
 .PHONY: top-synth top-floorplan top-global-place top-place top-cts top-global-route top-route top-final top-eco \
   top-timing top-check top-early top-image
@@ -192,7 +200,7 @@ $(eval $(call content_key,global_place,$(TOP_KEYS)/floorplan.key flow/scripts/to
 $(eval $(call content_key,place,$(TOP_KEYS)/global_place.key flow/scripts/top_ties.tcl flow/scripts/top_repair.tcl \
   flow/scripts/macro_pin_buffers.tcl flow/scripts/connect_supplies.tcl flow/scripts/placement_report.tcl,$(TOP_KEYS)))
 $(eval $(call content_key,cts,$(TOP_KEYS)/place.key flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl \
-  flow/scripts/top_clock_report.tcl $(wildcard $(TOP_VIEWS)/spf_sector_*_latency.txt),$(TOP_KEYS)))
+  flow/scripts/top_clock_report.tcl $(SECTOR_LATENCY),$(TOP_KEYS)))
 $(eval $(call content_key,global_route,$(TOP_KEYS)/cts.key flow/scripts/top_global_route.tcl flow/scripts/top_global_route_stage.tcl \
   flow/scripts/top_global_route_repair.tcl flow/scripts/top_test_hold.tcl flow/scripts/top_route_layers.tcl \
   flow/scripts/top_route_report.tcl,$(TOP_KEYS)))
@@ -200,10 +208,12 @@ $(eval $(call content_key,route,$(TOP_KEYS)/global_route.key flow/scripts/top_de
 $(eval $(call content_key,final,$(TOP_KEYS)/route.key,$(TOP_KEYS)))
 
 # The top's keys read the partition's views, so the views come first
-$(TOP_KEYS)/synth.key $(TOP_KEYS)/floorplan.key: $(TOP_VIEWS)/spf_sector.lef
+# The fast view is written last of the Liberty views and their latency.
+$(TOP_KEYS)/synth.key $(TOP_KEYS)/floorplan.key $(TOP_KEYS)/cts.key: $(TOP_VIEWS)/spf_sector.lef $(TOP_VIEWS)/spf_sector_fast.lib
 
 # Synthesis against the partition's slow view
-$(TOP_RESULTS)/1_synth.odb: $(TOP_VIEWS)/spf_sector.lef $(TOP_KEYS)/synth.key
+# The views enter by their content, through the keys, and not by their dates.
+$(TOP_RESULTS)/1_synth.odb: $(TOP_KEYS)/synth.key | $(TOP_VIEWS)/spf_sector.lef $(TOP_VIEWS)/spf_sector_fast.lib
 	@echo "top: synthesis"
 	export TMPDIR=/tmp && $(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -411,6 +421,8 @@ $(SECTOR_EARLY_VIEWS)/spf_sector.lef: $(SECTOR_RESULTS)/3_place.odb $(SECTOR_KEY
 	    openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/sector_abstract.tcl \
 	    > $(SECTOR_EARLY_VIEWS)/abstract_$$view.log 2>&1 || { tail -20 $(SECTOR_EARLY_VIEWS)/abstract_$$view.log; exit 1; }; \
 	done
+
+$(SECTOR_EARLY_VIEWS)/spf_sector_fast.lib: $(SECTOR_EARLY_VIEWS)/spf_sector.lef
 
 top-early-synth: $(SECTOR_EARLY_VIEWS)/spf_sector.lef
 	$(MAKE) --no-print-directory top-synth TOP_SECTOR_VIEWS=$(SECTOR_EARLY_VIEWS) TOP_WORK=$(TOP_EARLY_WORK)

@@ -1,15 +1,16 @@
 # Hand-off views
 
-
 # Views of both levels
 # GDS, LEF, Liberty and pin order come from each level's final database and
 # its abstract, which must not be older than that database. Netlist,
 # parasitics and constraints are sign-off's own, and sign-off must have read
 # the same database. Every missing or stale view is named, and the target
-# then fails. The partition's Liberty comes from its hand-off views (fifth
-# argument), which time sign-off's parasitics and must not be older than them
-# either. The top was built with the partition's build views, which its
-# sign-off must have read.
+# then fails. The partition's LEF and Liberty come from its hand-off views
+# (fifth argument), which time the extraction in the sixth argument. That
+# extraction must equal sign-off's own but for the date line, and the views
+# must not be older than it. The top was built and signed off with the
+# partition's hand-off views (fourth argument), which its sign-off must have
+# read.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
@@ -34,10 +35,15 @@ define handoff_level
 	    fail "sign-off's run in $$out did not read $$input as it is now"; \
 	done; \
 	take $$gds $$level/$(1).gds; \
-	fresh $(2)/$(1).lef $$level/$(1).lef $$odb; \
+	fresh $(or $(5),$(2))/$(1).lef $$level/$(1).lef $$odb; \
 	for view in slow typ fast; do \
 	  fresh $(or $(5),$(2))/$(1)_$$view.lib $$level/$(1)_$$view.lib $$odb \
-	    $(if $(5),$(addprefix $$out/parasitics/,$(addsuffix .spef,$(HANDOFF_CORNERS)))); \
+	    $(if $(6),$(addprefix $(6)/parasitics/,$(addsuffix .spef,$(HANDOFF_CORNERS)))); \
+	done; \
+	for corner in $(if $(6),$(HANDOFF_CORNERS)); do \
+	  if ! cmp -s <(grep -v '^\*DATE' $(6)/parasitics/$$corner.spef) <(grep -v '^\*DATE' $$out/parasitics/$$corner.spef); then \
+	    fail "$(6)/parasitics/$$corner.spef, which the views time, differs from sign-off's $$out/parasitics/$$corner.spef"; \
+	  fi; \
 	done; \
 	if ODB=$$odb PIN_ORDER=$$level/$(1)_pins.txt openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/pin_order.tcl \
 	  > $$level/pin_order.log 2>&1; then grep '^pin_order:' $$level/pin_order.log; rm $$level/pin_order.log; \
@@ -59,8 +65,8 @@ endef
 handoff:
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	$(call handoff_level,spf_sector,$(SECTOR_ECO_RESULTS),$(SECTOR_OUT),,$(SECTOR_HANDOFF_VIEWS))
-	$(call handoff_level,spf_top,$(TOP_LAYOUT),$(TOP_OUT),$(addprefix $(SECTOR_ECO_RESULTS)/spf_sector,.lef _slow.lib _typ.lib _fast.lib))
+	$(call handoff_level,spf_sector,$(SECTOR_ECO_RESULTS),$(SECTOR_OUT),,$(SECTOR_HANDOFF_VIEWS),$(SECTOR_EXTRACTION))
+	$(call handoff_level,spf_top,$(TOP_LAYOUT),$(TOP_OUT),$(addprefix $(SECTOR_HANDOFF_VIEWS)/spf_sector,.lef _slow.lib _typ.lib _fast.lib))
 	cp doc/rebank.rst $(HANDOFF)/rebank.rst
 	@if [ -f $(HANDOFF)/faults.txt ]; then cat $(HANDOFF)/faults.txt; exit 1; fi
 	@echo "handoff: every view of both levels is in $(HANDOFF)"

@@ -48,7 +48,7 @@ measure-level-skew:
 SIGNOFF_LOGS := $(MEASURES)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_LOGS)/summary.txt
 define signoff_step
-	@echo "signoff: step $(1)"
+	@echo "signoff: step $(1), started $$(date -u '+%F %T') UTC"
 	@if $(2) 2>&1 | tee $(SIGNOFF_LOGS)/$(1).log; then \
 	  echo "pass $(1)" >> $(SIGNOFF_SUMMARY); \
 	else \
@@ -57,6 +57,7 @@ define signoff_step
 	  if [ $$rows -gt 0 ]; then row="$$rows rows"; fi; \
 	  echo "FAIL $(1)$${row:+ (pending: $$row)}" >> $(SIGNOFF_SUMMARY); \
 	fi
+	@echo "signoff: step $(1), ended $$(date -u '+%F %T') UTC" | tee -a $(SIGNOFF_LOGS)/times.txt
 endef
 define signoff_verdict
 	@verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_LOGS)/$(1).log | tail -1); \
@@ -65,41 +66,61 @@ endef
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_SUMMARY)
+	@rm -f $(SIGNOFF_SUMMARY) $(SIGNOFF_LOGS)/times.txt
+	@echo "signoff: started $$(date -u '+%F %T') UTC" | tee $(SIGNOFF_LOGS)/times.txt
 	$(call signoff_step,build_sector,$(MAKE) --no-print-directory sector-eco sector-abstract)
+	$(call signoff_step,sector_views,$(MAKE) --no-print-directory sector-handoff-views)
 	@$(MAKE) --no-print-directory signoff-sector SIGNOFF_SUMMARY=$(SIGNOFF_LOGS)/summary_sector.txt \
 	  > $(SIGNOFF_LOGS)/spf_sector.console 2>&1 & sector=$$!; \
 	  $(MAKE) --no-print-directory signoff-build-top SIGNOFF_SUMMARY=$(SIGNOFF_LOGS)/summary_top.txt; \
 	  wait $$sector; cat $(SIGNOFF_LOGS)/summary_top.txt $(SIGNOFF_LOGS)/summary_sector.txt >> $(SIGNOFF_SUMMARY)
-	$(call signoff_step,spf_top,signoff run signoff/spf_top.toml -j $(NUM_CORES))
-	$(call signoff_verdict,spf_top)
-	$(call signoff_step,top_views,$(MAKE) --no-print-directory top-abstract)
-	$(call signoff_step,utilization,$(MAKE) --no-print-directory measure-utilization)
-	$(call signoff_step,channel_width,$(MAKE) --no-print-directory measure-channels)
-	$(call signoff_step,ir_total,$(MAKE) --no-print-directory measure-ir)
-	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory measure-flat-timing)
-	$(call signoff_step,level_skew,$(MAKE) --no-print-directory measure-level-skew)
-	$(call signoff_step,bridge_skew,$(MAKE) --no-print-directory measure-bridge-skew)
-	$(call signoff_step,liberty_check,$(MAKE) --no-print-directory handoff liberty-check)
-	$(call signoff_step,scan_shift,$(MAKE) --no-print-directory scan-shift-sector scan-shift-top)
+	@$(MAKE) --no-print-directory signoff-layout-measures SIGNOFF_SUMMARY=$(SIGNOFF_LOGS)/summary_layout.txt \
+	  > $(SIGNOFF_LOGS)/layout_measures.console 2>&1 & measures=$$!; \
+	  $(MAKE) --no-print-directory signoff-top SIGNOFF_SUMMARY=$(SIGNOFF_LOGS)/summary_signoff_top.txt; \
+	  wait $$measures; cat $(SIGNOFF_LOGS)/summary_signoff_top.txt $(SIGNOFF_LOGS)/summary_layout.txt >> $(SIGNOFF_SUMMARY)
 	@echo "signoff: summary"
 	@cat $(SIGNOFF_SUMMARY)
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "signoff: $$(grep -c '^FAIL' $(SIGNOFF_SUMMARY)) steps failed"; exit 1; fi
 	@echo "signoff: every step passed"
 
-# The partition's sign-off needs only the partition, so it runs beside the
-# top's build, which takes hours longer; each writes a summary of its own,
-# joined when both have ended, and the partition's console goes to a file.
-# The partition's hand-off views time sign-off's parasitics, so they follow it.
+# The top's build reads the partition's hand-off views, which need only
+# sign-off's extraction of the partition. The partition's whole sign-off then
+# runs beside the top's build, which takes hours longer; each writes a
+# summary of its own, joined when both have ended, and the partition's
+# console goes to a file.
 .PHONY: signoff-sector signoff-build-top
 signoff-sector:
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,spf_sector,signoff run signoff/spf_sector.toml -j $(NUM_CORES))
 	$(call signoff_verdict,spf_sector)
-	$(call signoff_step,sector_views,$(MAKE) --no-print-directory sector-handoff-views)
 signoff-build-top:
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build_top,$(MAKE) --no-print-directory top-eco)
+
+# The measures that read only the final databases run beside the top's
+# sign-off. Those that read sign-off's outputs follow it, and the three flat
+# sessions run side by side, each with its own log.
+.PHONY: signoff-layout-measures signoff-top signoff-step-flat_timing signoff-step-level_skew signoff-step-bridge_skew
+signoff-layout-measures:
+	@rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_step,utilization,$(MAKE) --no-print-directory measure-utilization)
+	$(call signoff_step,channel_width,$(MAKE) --no-print-directory measure-channels)
+	$(call signoff_step,scan_shift,$(MAKE) --no-print-directory scan-shift-sector scan-shift-top)
+signoff-top:
+	@rm -f $(SIGNOFF_SUMMARY)
+	$(call signoff_step,spf_top,signoff run signoff/spf_top.toml -j $(NUM_CORES))
+	$(call signoff_verdict,spf_top)
+	$(call signoff_step,top_views,$(MAKE) --no-print-directory top-abstract)
+	$(call signoff_step,ir_total,$(MAKE) --no-print-directory measure-ir)
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target \
+	  signoff-step-flat_timing signoff-step-level_skew signoff-step-bridge_skew
+	$(call signoff_step,liberty_check,$(MAKE) --no-print-directory handoff liberty-check)
+signoff-step-flat_timing:
+	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory measure-flat-timing)
+signoff-step-level_skew:
+	$(call signoff_step,level_skew,$(MAKE) --no-print-directory measure-level-skew)
+signoff-step-bridge_skew:
+	$(call signoff_step,bridge_skew,$(MAKE) --no-print-directory measure-bridge-skew)
 
 # Bad inputs of the own measures
 # Each must make its measure fail with the message given. The databases and

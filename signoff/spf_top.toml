@@ -13,7 +13,7 @@ related_clocks = [["core_clk", "axi_clk"]]
 # Build folders, which a run on another build can name with -D
 [vars]
 top_results = "build/spf_top/results/ihp-sg13g2/spf_top/eco"
-sector_views = "build/spf_sector/results/ihp-sg13g2/spf_sector/eco"
+sector_views = "build/spf_sector/handoff_views"
 
 
 [files]

@@ -51,3 +51,35 @@ set_clock_latency -source 0 [all_clocks]
 
 # Write the model
 write_signoff_model $results/spf_sector_$view.lib spf_sector $view sector_handoff_views
+
+# Write the registers' mean clock arrival against the clock pin's slew
+# The top balances its tree to this figure, counted from the clock pin,
+# because its own tap buffer drives that pin. The figure grows with the slew
+# at the pin (2.42 ns at none and 2.66 ns at the driving cell's 0.33 ns, at
+# the slow corner of run release-1.0), and the top's taps give about 0.1 ns,
+# so the top reads it at its own slew. The model leaves its derated delays
+# annotated, which hold whatever the slew, so they are removed and the
+# constraints' derates set again.
+sta::remove_delay_slew_annotations
+set file [open $::env(SDC_FILE)]
+set derates [regexp -all -inline -line {^\s*set_timing_derate .*$} [read $file]]
+close $file
+if {[llength $derates] == 0} {
+  error "sector_handoff_views: no set_timing_derate in $::env(SDC_FILE)"
+}
+foreach line $derates {
+  eval [string trim $line]
+}
+set clock_port [get_ports core_clk]
+set file [open $results/spf_sector_${view}_latency.txt w]
+foreach slew {0.025 0.05 0.1 0.15 0.2 0.3 0.33 0.4} {
+  set_input_transition $slew $clock_port
+  set latency [mean_clock_arrival core_clk]
+  if {$latency <= 0.0} {
+    error "sector_handoff_views: no clock arrival at the partition's registers"
+  }
+  puts $file [format "core_clk %.3f %.4f" $slew $latency]
+  puts [format "sector_handoff_views: core_clk %.4f ns from the pin at a slew of %.3f ns" $latency $slew]
+}
+close $file
+puts "sector_handoff_views: wrote $results/spf_sector_${view}_latency.txt"

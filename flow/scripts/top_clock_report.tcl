@@ -7,8 +7,6 @@ puts "top_clock_report: $report_title into $report_file"
 sta::worst_slack_cmd max
 set report [open $report_file a]
 puts $report "== $report_title"
-puts $report [format "partition clock latency from the views: %.3f ns (slow), %.3f ns (fast)" \
-  [dict get $::sector_latency slow] [dict get $::sector_latency fast]]
 
 # List each tap's arrival at its registers
 # For a partition tap the arrival is its clock pin's plus the partition's
@@ -32,8 +30,10 @@ dict for {tap entry} $taps {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set latest [tcl::mathfunc::max {*}$times]
     if {[string match sector* $tap]} {
-      set mean [expr {$mean + [dict get $::sector_latency $corner]}]
-      set latest [expr {$latest + [dict get $::sector_latency $corner]}]
+      set latency [sector_latency_at [lindex $pins 0] $corner]
+      set mean [expr {$mean + $latency}]
+      set latest [expr {$latest + $latency}]
+      puts $report [format "%s: partition latency %.3f ns behind %s (%s)" $tap $latency [lindex $pins 0] $corner]
     }
     dict set means $corner $tap $mean
     lappend row $mean $latest

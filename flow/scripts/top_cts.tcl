@@ -55,16 +55,17 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
-# Find the partition's clock latency at each corner
-# A view written from a database before its clock tree times the partition
-# with ideal clocks, so its arcs hold no latency. A routed partition's
-# abstract writes its registers' mean arrival beside the views; without that
-# file the mean of the earliest and latest clock-tree-path arcs is taken.
-# TOP_SECTOR_LATENCY, as corner and ns pairs, replaces both.
+# Read the partition's clock latency against its clock pin's slew
+# The hand-off views write the registers' mean arrival from the clock pin
+# at several slews, on sign-off's extraction. Views of a placed partition
+# have no tree, so their latency is 0. TOP_SECTOR_LATENCY, as corner and
+# ns pairs, replaces both with one figure a corner.
 set views $::env(SECTOR_ABSTRACT_DIR)
 set ::sector_latency [dict create]
 if {[info exists ::env(TOP_SECTOR_LATENCY)] && $::env(TOP_SECTOR_LATENCY) ne ""} {
-  set ::sector_latency $::env(TOP_SECTOR_LATENCY)
+  dict for {corner value} $::env(TOP_SECTOR_LATENCY) {
+    dict set ::sector_latency $corner [list [list 0.0 $value]]
+  }
   puts "top_cts: partition latency from TOP_SECTOR_LATENCY"
 } else {
   set order [open $views/spf_sector_pins.txt]
@@ -72,36 +73,47 @@ if {[info exists ::env(TOP_SECTOR_LATENCY)] && $::env(TOP_SECTOR_LATENCY) ne ""}
   close $order
   foreach corner {slow fast} {
     if {[string match {[123]_*} $source]} {
-      dict set ::sector_latency $corner 0.0
+      dict set ::sector_latency $corner [list [list 0.0 0.0]]
       continue
     }
-    # The registers' mean arrival that the abstract writes beside the views
-    if {[file exists $views/spf_sector_${corner}_latency.txt]} {
-      set file [open $views/spf_sector_${corner}_latency.txt]
-      set line [gets $file]
-      close $file
-      if {![regexp {^core_clk ([0-9.]+)$} $line -> value]} {
-        error "top_cts: no core_clk latency in $views/spf_sector_${corner}_latency.txt"
+    set table {}
+    set file [open $views/spf_sector_${corner}_latency.txt]
+    foreach line [split [string trim [read $file]] "\n"] {
+      if {![regexp {^core_clk ([0-9.]+) ([0-9.]+)$} $line -> slew value]} {
+        error "top_cts: no core_clk slew and latency in '$line' of $views/spf_sector_${corner}_latency.txt"
       }
-      dict set ::sector_latency $corner $value
-      continue
+      lappend table [list $slew $value]
     }
-    set text [read [set file [open $views/spf_sector_$corner.lib]]]
     close $file
-    set pin [string range $text [string first {pin("core_clk")} $text] end]
-    set times {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-      set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} $type]
-      if {![regexp $pattern $pin -> value]} {
-        error "top_cts: no $type arc on core_clk in spf_sector_$corner.lib"
-      }
-      lappend times $value
+    if {[llength $table] < 2} {
+      error "top_cts: fewer than two slews in $views/spf_sector_${corner}_latency.txt"
     }
-    dict set ::sector_latency $corner [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    dict set ::sector_latency $corner [lsort -real -index 0 $table]
   }
   puts "top_cts: partition views from $source"
 }
-puts "top_cts: partition clock latency [dict get $::sector_latency slow] ns (slow), [dict get $::sector_latency fast] ns (fast)"
+
+# Give the partition's latency behind a clock pin at a corner
+# The table is read at the pin's slew at the slow corner, since the session
+# gives a pin's worst slew over its corners. At the fast corner the figure is
+# therefore a little high, and it serves only the reports.
+proc sector_latency_at {name corner} {
+  set table [dict get $::sector_latency $corner]
+  if {[llength $table] == 1} {
+    return [lindex $table 0 1]
+  }
+  set slew [get_property [get_pins $name] slew_max_rise]
+  set slew [expr {min(max($slew, [lindex $table 0 0]), [lindex $table end 0])}]
+  foreach low [lrange $table 0 end-1] high [lrange $table 1 end] {
+    lassign $low x0 y0
+    lassign $high x1 y1
+    if {$slew <= $x1} {
+      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
+puts "top_cts: partition clock latency [lindex [dict get $::sector_latency slow] 0 1] to [lindex [dict get $::sector_latency slow] end 1] ns\
+  over its table of slews (slow)"
 
 # Collect the register clock pins below a clock net
 # Buffers, inverters, delay cells and clock gates are passed through, and
@@ -274,7 +286,7 @@ dict for {tap entry} $taps {
   lassign $entry inst pins
   set arrival [mean_arrival [sample $pins] slow]
   if {[string match sector* $tap]} {
-    set arrival [expr {$arrival + [dict get $::sector_latency slow]}]
+    set arrival [expr {$arrival + [sector_latency_at [lindex $pins 0] slow]}]
   }
   dict set offsets $tap [expr {$arrival - [pin_arrival "[$inst getName]/A" slow]}]
   set target [expr {max($target, $arrival)}]
@@ -286,6 +298,48 @@ dict for {tap offset} $offsets {
   dict set goals [lindex [dict get $taps $tap] 0] [expr {$target - $offset}]
 }
 pad_taps $goals
+
+# Legalize the delay cells
+top_clear_channels
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Correct each core_clk goal by what its registers see
+# Legalizing moves the stacked delay cells off their taps, which left the
+# padded branches up to 0.15 ns late and the unpadded partition branch 0.08
+# ns early against the target (run release-1.0, clock tree report).
+proc branch_arrival {tap pins} {
+  set arrival [mean_arrival [sample $pins] slow]
+  if {[string match sector* $tap]} {
+    set arrival [expr {$arrival + [sector_latency_at [lindex $pins 0] slow]}]
+  }
+  return $arrival
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set corrections [dict create]
+  set worst 0.0
+  dict for {tap entry} $taps {
+    if {$tap eq "axi"} continue
+    lassign $entry inst pins
+    set error [expr {[branch_arrival $tap $pins] - $target}]
+    set worst [expr {max($worst, abs($error))}]
+    if {abs($error) >= 0.03} {
+      dict set corrections $inst [expr {[pin_arrival "[$inst getName]/A" slow] - $error}]
+    }
+  }
+  puts [format "top_cts: core_clk branches within %.3f ns of the target after legalizing, round %d (slow)" $worst $round]
+  if {[dict size $corrections] == 0} break
+  pad_taps $corrections
+  top_clear_channels
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+}
+dict for {tap entry} $taps {
+  if {$tap eq "axi"} continue
+  puts [format "top_cts: tap %s registers at %.3f ns, target %.3f ns (slow)" $tap [branch_arrival $tap [lindex $entry 1]] $target]
+}
 
 # Balance axi_clk against core_clk at the register bridge
 # The handshake registers on the core side are those with a path to or

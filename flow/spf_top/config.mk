@@ -19,7 +19,7 @@ export SPF_MODE = flow
 export SYNTH_HDL_FRONTEND = slang
 
 # Partition abstract, one Liberty view per corner
-export SECTOR_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/spf_sector/results/ihp-sg13g2/spf_sector/base
+export SECTOR_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/spf_sector/handoff_views
 
 # Readout and bank macros from the PDK's SRAM release
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -27,10 +27,12 @@ READOUT_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 BANK_SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(READOUT_SRAM).lef $(SECTOR_ABSTRACT_DIR)/spf_sector.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(READOUT_SRAM).gds $(wildcard $(SECTOR_ABSTRACT_DIR)/6_final.gds)
+# The partition's GDS lies with its final database, apart from the views.
 # Views taken before the partition has its own GDS leave its cell empty in
 # the top's GDS, which is then for inspection only.
-export GDS_ALLOW_EMPTY = $(if $(wildcard $(SECTOR_ABSTRACT_DIR)/6_final.gds),,spf_sector)
+export SECTOR_GDS ?= $(wildcard $(SECTOR_ABSTRACT_DIR)/6_final.gds)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(READOUT_SRAM).gds $(SECTOR_GDS)
+export GDS_ALLOW_EMPTY = $(if $(SECTOR_GDS),,spf_sector)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(READOUT_SRAM)_slow_1p08V_125C.lib $(SECTOR_ABSTRACT_DIR)/spf_sector_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(READOUT_SRAM)_fast_1p32V_m55C.lib $(SECTOR_ABSTRACT_DIR)/spf_sector_fast.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
