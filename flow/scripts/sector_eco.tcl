@@ -37,14 +37,17 @@ read_spef -corner fast $spef_fast
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Record every net's pins and their places
+# Record every net's pins, their places and whether it has a wire
+# A hold repair that changed no cell still left three nets of run top-hv1
+# without their wires, which no pin change showed, so a lost wire counts as
+# a change too.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation] \
       [[$iterm getInst] getOrient]
   }
-  return [lsort $pins]
+  return [list [lsort $pins] [expr {[$net getWire] ne "NULL"}]]
 }
 set before [dict create]
 foreach net [$block getNets] {

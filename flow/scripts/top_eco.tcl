@@ -34,14 +34,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 # exceptions in this session
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# Record every net's pins and their places
+# Record every net's pins, their places and whether it has a wire
+# A hold repair that changed no cell still left three nets of run top-hv1
+# without their wires, which no pin change showed, so a lost wire counts as
+# a change too.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation] \
       [[$iterm getInst] getOrient]
   }
-  return [lsort $pins]
+  return [list [lsort $pins] [expr {[$net getWire] ne "NULL"}]]
 }
 set before [dict create]
 foreach net [$block getNets] {
