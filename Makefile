@@ -270,16 +270,21 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # routes' estimate the ECO saw none of the hold misses that sign-off read
 # (run top-t2e); on sign-off's extraction it repaired setup and those misses,
 # and the next extraction showed two more (run top-t2f). The first round
-# repairs setup and hold (variant eco1), the second hold (variant eco, the
-# top's result).
+# repairs setup and hold (variant eco1), the second and third hold (variants
+# eco2 and eco, the top's result). In run top-hv1 the second round routed
+# three nets again, and their new wires missed hold by 0.018 ns at sign-off,
+# so a third round checks the second's routes. A round that changes nothing
+# keeps every route and takes about ten minutes.
 TOP_ECO1_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco1
+TOP_ECO2_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco2
 TOP_ECO_RESULTS := $(TOP_WORK)/results/$(PLATFORM)/spf_top/eco
 TOP_LAYOUT := $(TOP_ECO_RESULTS)
 TOP_ECO_SCRIPTS := flow/scripts/top_eco.tcl flow/scripts/top_test_hold.tcl flow/scripts/lockup_hold.tcl flow/scripts/eco_place.tcl \
   flow/scripts/macro_pin_buffers.tcl flow/scripts/connect_supplies.tcl flow/scripts/top_route_layers.tcl \
   flow/scripts/kept_buffers.tcl
 $(eval $(call content_key,eco1,$(TOP_KEYS)/final.key $(TOP_ECO_SCRIPTS) signoff/spf_top.toml,$(TOP_KEYS)))
-$(eval $(call content_key,eco,$(TOP_KEYS)/eco1.key,$(TOP_KEYS)))
+$(eval $(call content_key,eco2,$(TOP_KEYS)/eco1.key,$(TOP_KEYS)))
+$(eval $(call content_key,eco,$(TOP_KEYS)/eco2.key,$(TOP_KEYS)))
 
 # top_eco_round VARIANT FROM_RESULTS REPAIR
 # The variant's results are removed first, so that a round that stops leaves
@@ -305,8 +310,10 @@ define top_eco_round
 endef
 $(TOP_ECO1_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_KEYS)/eco1.key
 	$(call top_eco_round,eco1,$(TOP_RESULTS),timing)
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO1_RESULTS)/6_final.gds $(TOP_KEYS)/eco.key
-	$(call top_eco_round,eco,$(TOP_ECO1_RESULTS),hold)
+$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO1_RESULTS)/6_final.gds $(TOP_KEYS)/eco2.key
+	$(call top_eco_round,eco2,$(TOP_ECO1_RESULTS),hold)
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(TOP_KEYS)/eco.key
+	$(call top_eco_round,eco,$(TOP_ECO2_RESULTS),hold)
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 # Timing at placement, one corner a session

@@ -62,3 +62,77 @@ proc delay_lockups {names} {
     puts "lockup_hold: delay cell $cell_name at $name/D"
   }
 }
+
+# Find the register inputs that miss hold on sign-off's extraction
+# The same estimate hides other misses too: the third round of run top-hv1
+# read u_bridge's _27880_/D at -0.018 ns on sign-off's extraction, and the
+# repair changed no cell and then counted it as met. Each miss is kept with
+# its driver and setup slack, read before any repair.
+proc register_hold_misses {} {
+  set misses {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction==input"] {
+    if {[get_property $pin is_clock]} continue
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $hold] || $hold >= 0.0 || abs($hold) > 1e6} continue
+    set setup [get_property $pin slack_max]
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[$other getInst] getName]
+      }
+    }
+    puts [format "lockup_hold: %s hold slack %.4f ns, setup slack %.3f ns" [get_full_name $pin] $hold $setup]
+    lappend misses [list [get_full_name $pin] $driver $setup]
+  }
+  puts "lockup_hold: [llength $misses] register inputs under 0 ns before the repair"
+  return $misses
+}
+
+# Put a delay cell at each register input that the repair left as it was
+# An input whose net the repair gave a new driver is left to the next round.
+# The cell costs about 0.4 ns of setup at the slow corner.
+proc delay_register_misses {misses} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  set added 0
+  foreach miss $misses {
+    lassign $miss name driver setup
+    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set data [$inst findITerm $pin_name]
+    set net [$data getNet]
+    set now ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set now [[$other getInst] getName]
+      }
+    }
+    if {$now ne $driver} {
+      puts "lockup_hold: $name has a new driver $now, left to the next round"
+      continue
+    }
+    if {$setup < 0.6} {
+      puts [format "lockup_hold: %s has %.3f ns of setup slack, too little for a delay cell" $name $setup]
+      continue
+    }
+    set cell_name eco_hold_delay
+    for {set n 1} {[$block findInst $cell_name] ne "NULL"} {incr n} {
+      set cell_name eco_hold_delay$n
+    }
+    set cell [odb::dbInst_create $block $master $cell_name]
+    set delayed_net [odb::dbNet_create $block ${cell_name}_d]
+    if {$cell eq "NULL" || $delayed_net eq "NULL"} {
+      error "lockup_hold: could not make $cell_name at $name"
+    }
+    $data disconnect
+    $data connect $delayed_net
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $delayed_net
+    $cell setLocation {*}[$inst getLocation]
+    $cell setPlacementStatus PLACED
+    puts "lockup_hold: delay cell $cell_name at $name"
+    incr added
+  }
+  return $added
+}

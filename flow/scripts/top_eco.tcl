@@ -97,6 +97,7 @@ if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
 set hold_margin [expr {[info exists ::env(TOP_ECO_HOLD_MARGIN)] ? $::env(TOP_ECO_HOLD_MARGIN) : 0.05}]
 source [file join [file dirname [info script]] lockup_hold.tcl]
 set lockups [lockup_hold_misses $hold_margin]
+set register_misses [register_hold_misses]
 
 # Repair slew and capacitance, then setup with the test ports at their
 # functional values, then hold with them free, as the tree's stage does
@@ -136,6 +137,7 @@ report_worst_slack -max -digits 3
 unset_case_analysis $test_ports
 report_worst_slack -min -digits 3
 delay_lockups $lockups
+delay_register_misses $register_misses
 
 # Buffer the readout macros' outputs at their pins
 # The flow buffers them at placement; this catches any output whose loads
