@@ -344,6 +344,11 @@ when an abstract is older than its database, or when sign-off read another datab
        sign-off's parasitics of the corner. Each input has the slew that the
        specification's driver (``sg13g2_buf_4``) gives it there, with no driver delay
        in the arcs.
+   * - Clock latency
+     - ``spf_sector_slow_latency.txt``, ``spf_sector_typ_latency.txt``,
+       ``spf_sector_fast_latency.txt``
+     - the partition's mean register arrival from its clock pin at eight slews of the
+       pin, timed as its Liberty views are. Written from release 1.1 on.
    * - Pin order
      - ``LEVEL_pins.txt``
      - ``flow/scripts/pin_order.tcl`` on the final database
@@ -379,9 +384,10 @@ Note these limits of the views:
   views' clock arcs.
 
 ``make liberty-check`` times each Liberty view in a wrapper under sign-off's own
-constraints and compares every port's slack with sign-off's on the same database. The
-tolerance is 0.05 ns. The reset ports of the top are left out, because sign-off bounds
-them by ``set_max_delay`` alone. The differences below, model minus sign-off, are from
+constraints and compares every port's slack with the port's worst path on sign-off's
+own netlist, Liberty files, parasitics and constraints, which a timing session of its
+own reads first. The tolerance is 0.05 ns. The reset ports of the top are left out,
+because sign-off bounds them by ``set_max_delay`` alone. The differences below, model minus sign-off, are from
 the hand-off views of both levels of ``release-1.0`` (647 port checks of the top, 646 at
 the fast corner, and 547 of the partition).
 
@@ -432,11 +438,14 @@ the fast corner, and 547 of the partition).
      - +0.024 to +0.031 ns
 
 The views of both levels agree with sign-off within the tolerance at every port and
-corner. The check compares each port with the one path that sign-off lists for each
-endpoint, and at two inputs that listed path is not the port's worst: the views give
-the hold of ``s_axi_wvalid`` and ``s_axi_arvalid`` 0.286 and 0.212 ns under the listed
-figures at the slow corner, and within 0.03 ns of the ports' worst hold paths as OpenSTA
-reports them on the same database (0.82 and 1.00 ns, record ``release-1.0``).
+corner. The table was made when the check compared each port with the one path that
+sign-off lists for each endpoint, which is not always the port's worst: the views give
+the hold of ``s_axi_wvalid`` and ``s_axi_arvalid`` 0.286 and 0.212 ns under those listed
+figures at the slow corner, and within 0.03 ns of the ports' worst hold paths (0.82 and
+1.00 ns, record ``release-1.0``). The check in its present form compares all 672 port
+checks of the top and 548 of the partition at each corner with the worst paths, and
+passes on the same views with differences of at most 0.046 ns (record
+``top-handoff``).
 
 Partition abstract
 ------------------
@@ -464,3 +473,14 @@ slow corner (510 of 547 figures over the tolerance), and their mean arrivals (2.
 sign-off on paths into and out of the partitions is therefore an estimate, and the flat
 timing across both levels (``make measure-flat-timing``) covers those paths with each
 level's netlist and parasitics.
+
+From release 1.1 on, ``make signoff`` writes the hand-off views before any top stage,
+and the top is built, repaired and signed off on them. Its tree balances each partition
+pin to the partition's mean register arrival read at the pin's own slew, which the
+hand-off views give as a table beside the Liberty files
+(``spf_sector_CORNER_latency.txt``). At the 0.1 ns that the top's taps give, the slow
+corner reads 2.584 ns. Sign-off's figure in the table above counts from an
+``sg13g2_buf_4`` at the pin, whose 0.33 ns edge lengthens the tree, so you balance
+your clock to the first figure when your buffer gives a faster edge. Run ``top-hv1``
+built the top that way (record ``top-handoff``) and read the level skew at 0.420 ns
+(slow) and 0.255 ns (fast), against 0.475 and 0.327 ns for ``release-1.0``.

@@ -40,6 +40,9 @@ define handoff_level
 	  fresh $(or $(5),$(2))/$(1)_$$view.lib $$level/$(1)_$$view.lib $$odb \
 	    $(if $(6),$(addprefix $(6)/parasitics/,$(addsuffix .spef,$(HANDOFF_CORNERS)))); \
 	done; \
+	for view in $(if $(5),slow typ fast); do \
+	  fresh $(5)/$(1)_$${view}_latency.txt $$level/$(1)_$${view}_latency.txt $$odb; \
+	done; \
 	for corner in $(if $(6),$(HANDOFF_CORNERS)); do \
 	  if ! cmp -s <(grep -v '^\*DATE' $(6)/parasitics/$$corner.spef) <(grep -v '^\*DATE' $$out/parasitics/$$corner.spef); then \
 	    fail "$(6)/parasitics/$$corner.spef, which the views time, differs from sign-off's $$out/parasitics/$$corner.spef"; \

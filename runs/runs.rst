@@ -540,3 +540,48 @@ design area (standard cells and macros inside the level's core).
      - 0 (router), DRC clean
      - 555,143 (sign-off cell area)
      - ``release-1.0``
+   * - ``bench-pacing``
+     - both
+     - sign-off's function checks (lock, design, bench, coverage, mutants) with the
+       pacing checks; mutants 30 of 30 and 20 of 20 at both levels
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+     - ``top-handoff``
+   * - ``top-hv1``
+     - ``spf_top``
+     - ``make signoff`` on the partition's hand-off views, partition's stages kept from
+       ``release-1.0``; second ECO round run again by hand with the lost-wire fix, a
+       third round with the delayed register input; GDS after three ECO rounds; whole sign-off, SIGNOFF PASS (30 checks); ``--release`` not run
+     - +0.117 (sign-off)
+     - 0.0
+     - +0.030 (sign-off, fast)
+     - 0, without ``-allow_congestion``
+     - 0 (router), DRC clean
+     - 555,430 (sign-off cell area)
+     - ``top-handoff``
+   * - ``top-hv2``
+     - ``spf_top``
+     - trial of ``top-hv1`` with two-column via stacks from the rails to TopMetal1;
+       stopped in the first routing pass's seventh round, 315 violations after six
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 315 (router, round 6)
+     - not reported
+     - ``top-handoff``
+   * - ``top-hv3``
+     - ``spf_top``
+     - trial of ``top-hv1`` with the stub pins at a pitch of 4.8 um; stopped in the
+       first routing pass, no violation in its first pass after 22 rounds (42 minutes), before the antenna rounds
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 0 (router, first pass)
+     - not reported
+     - ``top-handoff``

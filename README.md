@@ -17,6 +17,28 @@ and every own measure passed. The run began at `80d978d`, and after two fixes to
 top's ECO stage it was run again in its clone at `7d557ea`, which kept the stages
 before that ECO by their content keys. The open items are listed below.
 
+Release 1.1 builds, repairs and signs off the top on the partition's hand-off views,
+the views that chip integration receives, and is not made yet. Its flow is in place,
+and run `top-hv1` (record `top-handoff`) ran it on the top with the partition's
+stages kept from `release-1.0`. Its top passed sign-off (`SIGNOFF PASS`, 30 checks)
+and every own measure run on it, after two fixes to the ECO made during that run,
+whose rounds were then run by hand. Release 1.1 itself, one uninterrupted `make
+signoff` from an empty build folder at its commit, has not been run, so release 1.0
+stays the released design and the targets table keeps its figures.
+
+| Figure, run `top-hv1` | Limit | `release-1.0` | `top-hv1` |
+|---|---|---|---|
+| Partition views of the top's build and sign-off | hand-off views | build views | hand-off views |
+| Top setup, func, slow / hold, fast | 0 | +0.093 / +0.050 ns | +0.117 / +0.030 ns |
+| Insertion delay across the levels, slow / fast | 0.5 ns | 0.475 / 0.327 ns | 0.420 / 0.255 ns |
+| Flat timing, setup slow / hold fast | 0 | +0.093 / +0.015 ns | +0.117 / +0.030 ns |
+| `axi_clk` against `core_clk` at the bridge, slow / fast | 0.1 ns | 0.067 / 0.030 ns | 0.042 / 0.022 ns |
+| IR drop of both levels, VDD / VSS | 3% | 0.103 / 0.131% | 0.108 / 0.138% |
+| Top mutants caught | 26 of 30 | 29 of 30 | 30 of 30 |
+| Liberty views against sign-off | 0.05 ns | listed ports only | every port check within, largest 0.043 ns |
+| Scan shift, 20 chains | every bit | pass | pass |
+| Top detailed routing, first ECO round | | 1 h 38 min, 44 min | 2 h 06 min, 64 min |
+
 ## Targets and results
 
 Every figure below is from run `release-1.0` at commit `7d557ea`. The outline was
@@ -45,7 +67,7 @@ derived at RTL freeze (record `outline`).
 | Insertion delay across the levels (pairs across the partition pins) | within 0.5 ns | 0.475 ns (slow), 0.327 ns (fast) | `make measure-level-skew` |
 | Flat timing across the levels, func and shift | 0 | setup +0.093 ns (slow), hold +0.015 ns (fast) | `make measure-flat-timing` |
 | IR drop of both levels | 3% | VDD 0.103%, VSS 0.131% | `make measure-ir` |
-| Liberty views of both levels against sign-off | within 0.05 ns | every compared port figure within, three corners; about 25 AXI4-Lite input checks of the top have no sign-off figure to compare (record `release-1.0`) | `make liberty-check` |
+| Liberty views of both levels against sign-off | within 0.05 ns | every compared port figure within, three corners; about 25 AXI4-Lite input checks of the top had no sign-off figure to compare (record `release-1.0`). The check now compares every port check, and passes on release-1.0's views (record `top-handoff`) | `make liberty-check` |
 | Scan shift | every chain | 20 chains, longest 2,676, every bit out as shifted in | `make scan-shift-top` |
 
 The latency and workload figures are measured by the testbench at the ports: the
@@ -66,21 +88,23 @@ with values fitted to sign-off's extraction (record `parasitics`).
 
 Open:
 
-- The top is built with the partition's nominal build views, which are up to 0.32 ns
-  optimistic against the hand-off views. Its tree is therefore balanced to a partition
-  arrival 0.36 ns under sign-off's, and the level skew reads 0.475 ns of 0.5 ns. The
-  top's own sign-off on paths across the partitions' pins rests on those views; flat
-  timing covers them (hold +0.015 ns at the fast corner).
-- A whole release takes about 5.3 hours on 14 threads, most of it in the top's detailed
-  routing (1 h 38 min) and the two sign-offs. `release-1.0` reached its pass after
-  restarts in its clone, and no second whole run from an empty build folder has been
-  made at `7d557ea` (record `release-1.0`).
-- One mutant of the top survives sign-off's `mutants` check, which passes with it: the
-  seed projector's early-take limit. The bench's figures under it stay inside every
-  bound of the specification, which states no rule for when an engine's next seed is
-  taken, so no test drawn from it can catch it (record `release-1.0`).
+- Release 1.1's uninterrupted run. From `top-hv1`'s step times it would take about
+  6 h 25 min on 14 threads, over the six hours it should take. The top's detailed
+  routing and first ECO round spent most of their time on a few tiles of the north
+  strip under the stub pins, where the first routing pass took 27 rounds (9 in
+  `release-1.0`). Narrower via stacks under the supply straps did not help (trial
+  `top-hv2`), stub pins at twice the pitch helped in part (trial `top-hv3`), and the
+  cause is not fixed (record `top-handoff`).
+- In `release-1.0` one mutant of the top survived sign-off's `mutants` check: the seed
+  projector's early-take limit. The specification now states the seed take and handoff
+  rules, the reference model steps through them, and the bench compares `LOOKUP_MAX`
+  and `DEADLINE` of every partition with the model. Sign-off's `mutants` then gives 30
+  of 30 and 20 of 20 at both levels (run `bench-pacing`, record `top-handoff`), and
+  sign-off's gate-level runs with those checks pass on both levels' netlists of
+  `top-hv1`. This item is closed in the flow and waits only for release 1.1's run.
 - The Liberty check drives each view's clock pin as a lumped 0.2 pF load, which leaves a
-  uniform offset of about 0.04 ns against sign-off (record `handoff-views`).
+  uniform offset of about 0.04 ns against sign-off (record `handoff-views`), 7 ps
+  inside the tolerance at the partition's ports.
 ## Layout of the repository
 
 | Folder | Contents |
