@@ -72,10 +72,13 @@ set ram_x [lsort -real $ram_x]
 set halo $::env(TOP_MACRO_HALO)
 
 # Aligner stubs centred on the north edge
-# At 2.4 um the 133 pins span 317 um, over the distributor's input registers.
+# At 4.8 um the 133 pins span 634 um, about the width of the distributor's
+# shared stages. At 2.4 um their input buffers, hold delay cells and input
+# registers crowded under 317 um of edge, and the first detailed routing pass
+# took 82 minutes there, against 42 at 4.8 um (runs top-hv1 and top-hv3).
 set stub_pins [top_ports stub_window stub_valid* stub_data*]
 set die_center [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-top_pin_line $stub_pins north $die_center 2.4 Metal2
+top_pin_line $stub_pins north $die_center 4.8 Metal2
 
 # Readout pairs spread over the gap between the readout macros
 # At 2.4 um the 75 pins span 178 um of the 190 um between the macro halos.
