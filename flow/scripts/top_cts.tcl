@@ -173,10 +173,12 @@ proc pin_arrival {name corner} {
 }
 
 # Add one cell in front of a tap buffer
-proc add_delay {tap master} {
+proc add_delay {tap master {name ""}} {
   set block [ord::get_db_block]
   set input [$tap findITerm A]
-  set name "[$tap getName]_delay[incr ::delay_count]"
+  if {$name eq ""} {
+    set name "[$tap getName]_delay[incr ::delay_count]"
+  }
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   lassign [$tap getLocation] x y
   $cell setLocation $x $y
@@ -186,12 +188,40 @@ proc add_delay {tap master} {
   [$cell findITerm A] connect [$input getNet]
   [$cell findITerm X] connect $net
   $input connect $net
+  return $cell
 }
 set ::delay_count 0
 
-# Take out the cell right in front of a tap buffer
+# Give the cell that a tap's padding goes in front of
+# A delay cell's slow output edge slows the tap buffer behind it by an
+# amount that depends on the cell's kind, so a correction that changes the
+# last cell moves the tap by more than its goal. A buffer between the padding
+# and the tap keeps that edge the same. On run release-1.1's placed top the
+# core_clk branches then came within 0.068 ns of the target, against 0.082 ns
+# without it (trial cts-e1, at the clock tree stage only).
+proc edge_of {tap} {
+  foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *_edge [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc pad_point {tap} {
+  set edge [edge_of $tap]
+  if {$edge eq ""} {
+    set edge [add_delay $tap sg13g2_buf_2 "[$tap getName]_edge"]
+  }
+  return $edge
+}
+
+# Take out the cell right in front of a tap's padding
 proc remove_delay {tap} {
-  set input [$tap findITerm A]
+  set edge [edge_of $tap]
+  if {$edge eq ""} {
+    return 0
+  }
+  set input [$edge findITerm A]
   set net [$input getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -249,8 +279,9 @@ proc pad_taps {goals} {
       }
       if {$chosen eq "" || $left < max(0.03, $smallest / 2)} continue
       set count [expr {max(1, int($left / [dict get $delays $chosen] + 0.5))}]
+      set point [pad_point $tap]
       for {set index 0} {$index < $count} {incr index} {
-        add_delay $tap $chosen
+        add_delay $point $chosen
       }
       dict set added $tap [list $chosen $count $arrival]
       lappend changes $tap
@@ -379,17 +410,29 @@ estimate_parasitics -placement
 # Correct the axi_clk goal by what the registers see
 # Legalizing the stacked delay cells moves them off the tap, and a delay
 # cell's slow edge also slows the tap buffer behind it, so the registers
-# ended 0.16 ns later than the tap's input promised (run top-r1).
-for {set round 1} {$round <= 3} {incr round} {
+# ended 0.16 ns later than the tap's input promised (run top-r1). Each
+# correction is timed again, because one can overshoot: in run release-1.1
+# three rounds went +0.376, -0.364 and +0.134 ns, the last correction was
+# never timed, and sign-off's extraction read the sides 0.120 ns apart.
+set axi_tolerance 0.06
+for {set round 1} {$round <= 6} {incr round} {
   set error [expr {[mean_arrival $axi_pins slow] - [mean_arrival $handshake slow]}]
   puts [format "top_cts: axi_clk registers %.3f ns from the core-side handshake registers (slow)" $error]
-  if {abs($error) < 0.03} break
+  if {abs($error) < 0.03 || $round == 6} break
   set axi_goal [expr {$axi_goal - $error}]
   pad_taps [dict create $axi_tap $axi_goal]
   top_clear_channels
   detailed_placement
   global_connect
   estimate_parasitics -placement
+}
+
+# Stop the build on a bridge left out of balance
+# The bridge skew measure allows 0.1 ns on sign-off's extraction, which
+# has read up to 0.08 ns from this estimate (run release-1.0).
+if {abs($error) >= $axi_tolerance} {
+  error [format "top_cts: axi_clk registers %.3f ns from the core-side handshake registers after %d rounds, more than %.2f ns" \
+    $error $round $axi_tolerance]
 }
 
 # Count the port budgets from the balanced tree
