@@ -70,6 +70,11 @@ The pins sit on the die edge. The pin order below is that of ``release-1.0``, as
      - Metal3 and Metal5, alternating
      - y 1,729.98 to 1,818.18, pitch 0.84
 
+From release 1.1 on, the stub pins keep their order at a pitch of 4.8 um, from x
+2,914.56 to 3,548.16 um (run ``release-1.1``), which spreads the input stages under
+them. Release 1.1 is not signed off yet, so the table above still holds for the
+released design.
+
 The exact order, with each pin's direction, centre and layer, is generated from the
 final database of each level by ``flow/scripts/pin_order.tcl``, which ``make handoff``
 runs. It writes ``spf_top_pins.txt`` and ``spf_sector_pins.txt`` into the hand-off
@@ -483,4 +488,5 @@ corner reads 2.584 ns. Sign-off's figure in the table above counts from an
 ``sg13g2_buf_4`` at the pin, whose 0.33 ns edge lengthens the tree, so you balance
 your clock to the first figure when your buffer gives a faster edge. Run ``top-hv1``
 built the top that way (record ``top-handoff``) and read the level skew at 0.420 ns
-(slow) and 0.255 ns (fast), against 0.475 and 0.327 ns for ``release-1.0``.
+(slow) and 0.255 ns (fast), against 0.475 and 0.327 ns for ``release-1.0``, and run
+``release-1.1`` read 0.365 and 0.243 ns (record ``release-1.1``).

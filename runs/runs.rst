@@ -585,3 +585,38 @@ design area (standard cells and macros inside the level's core).
      - 0 (router, first pass)
      - not reported
      - ``top-handoff``
+   * - ``release-1.1``
+     - ``spf_sector``
+     - ``make signoff`` from an empty build folder at ``f31ec0b``, 14 threads, no
+       restart; whole sign-off, SIGNOFF PASS (30 checks), and PASS with ``--release``
+     - +0.201 (sign-off)
+     - 0.0
+     - +0.046 (sign-off, fast)
+     - not recorded
+     - 0 (router), DRC clean
+     - 1,202,532 (sign-off cell area)
+     - ``release-1.1``
+   * - ``release-1.1``
+     - ``spf_top``
+     - same run, stub pins at 4.8 um, on the partition's hand-off views; GDS after
+       three ECO rounds; whole sign-off, SIGNOFF PASS (31 checks), and PASS with
+       ``--release``; own bridge skew failed (0.137 ns, slow), so not released
+     - +0.134 (sign-off)
+     - 0.0
+     - +0.043 (sign-off, fast)
+     - 0, without ``-allow_congestion``
+     - 0 (router), DRC clean
+     - 556,868 (sign-off cell area)
+     - ``release-1.1``
+   * - ``cts-e1``
+     - ``spf_top``
+     - trial of the clock tree step alone on ``release-1.1``'s placed top, with a
+       buffer at each padded tap and every ``axi_clk`` correction timed; branches
+       within 0.068 ns, ``axi_clk`` side -0.007 ns in its third round
+     - not reported
+     - not reported
+     - not reported
+     - not routed
+     - not routed
+     - not reported
+     - ``release-1.1``

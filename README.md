@@ -18,26 +18,29 @@ top's ECO stage it was run again in its clone at `7d557ea`, which kept the stage
 before that ECO by their content keys. The open items are listed below.
 
 Release 1.1 builds, repairs and signs off the top on the partition's hand-off views,
-the views that chip integration receives, and is not made yet. Its flow is in place,
-and run `top-hv1` (record `top-handoff`) ran it on the top with the partition's
-stages kept from `release-1.0`. Its top passed sign-off (`SIGNOFF PASS`, 30 checks)
-and every own measure run on it, after two fixes to the ECO made during that run,
-whose rounds were then run by hand. Release 1.1 itself, one uninterrupted `make
-signoff` from an empty build folder at its commit, has not been run, so release 1.0
-stays the released design and the targets table keeps its figures.
+the views that chip integration receives, and is not signed off yet. Its run
+`release-1.1` (record `release-1.1`), one uninterrupted `make signoff` on 14 threads
+from an empty build folder at `f31ec0b`, took 4 h 48 min. Both levels passed sign-off
+(`SIGNOFF PASS`, 30 and 31 checks) and `signoff run --release`, and every own measure
+passed but one: the register bridge's `axi_clk` registers were clocked 0.120 ns before
+its `core_clk` side at the slow corner (worst pair 0.137 ns, limit 0.1 ns). The clock
+tree step's correction had overshot and stopped untimed. The step is fixed in the
+flow and was tried on its own, not yet through a whole run, so release 1.0 stays the
+released design and the targets table keeps its figures.
 
-| Figure, run `top-hv1` | Limit | `release-1.0` | `top-hv1` |
+| Figure | Limit | `release-1.0` | `release-1.1` |
 |---|---|---|---|
 | Partition views of the top's build and sign-off | hand-off views | build views | hand-off views |
-| Top setup, func, slow / hold, fast | 0 | +0.093 / +0.050 ns | +0.117 / +0.030 ns |
-| Insertion delay across the levels, slow / fast | 0.5 ns | 0.475 / 0.327 ns | 0.420 / 0.255 ns |
-| Flat timing, setup slow / hold fast | 0 | +0.093 / +0.015 ns | +0.117 / +0.030 ns |
-| `axi_clk` against `core_clk` at the bridge, slow / fast | 0.1 ns | 0.067 / 0.030 ns | 0.042 / 0.022 ns |
-| IR drop of both levels, VDD / VSS | 3% | 0.103 / 0.131% | 0.108 / 0.138% |
-| Top mutants caught | 26 of 30 | 29 of 30 | 30 of 30 |
+| Both levels' sign-off and `--release` | `SIGNOFF PASS` | pass | pass |
+| Top setup, func, slow / hold, fast | 0 | +0.093 / +0.050 ns | +0.134 / +0.043 ns |
+| Insertion delay across the levels, slow / fast | 0.5 ns | 0.475 / 0.327 ns | 0.365 / 0.243 ns |
+| Flat timing, setup slow / hold fast | 0 | +0.093 / +0.015 ns | +0.134 / +0.043 ns |
+| `axi_clk` against `core_clk` at the bridge, slow / fast | 0.1 ns | 0.067 / 0.030 ns | **0.137** / 0.062 ns, fail |
+| IR drop of both levels, VDD / VSS | 3% | 0.103 / 0.131% | 0.112 / 0.123% |
+| Mutants caught, top and partition | 26 of 30, 14 of 20 | 29 and 28 of 30 | 30 and 30 of 30 |
 | Liberty views against sign-off | 0.05 ns | listed ports only | every port check within, largest 0.043 ns |
 | Scan shift, 20 chains | every bit | pass | pass |
-| Top detailed routing, first ECO round | | 1 h 38 min, 44 min | 2 h 06 min, 64 min |
+| Whole `make signoff`, 14 threads | about 6 h | 5 h 39 min | 4 h 48 min |
 
 ## Targets and results
 
@@ -88,23 +91,20 @@ with values fitted to sign-off's extraction (record `parasitics`).
 
 Open:
 
-- Release 1.1's uninterrupted run. From `top-hv1`'s step times it would take about
-  6 h 25 min on 14 threads, over the six hours it should take. The top's detailed
-  routing and first ECO round spent most of their time on a few tiles of the north
-  strip under the stub pins, where the first routing pass took 27 rounds (9 in
-  `release-1.0`). Narrower via stacks under the supply straps did not help (trial
-  `top-hv2`), stub pins at twice the pitch helped in part (trial `top-hv3`), and the
-  cause is not fixed (record `top-handoff`).
-- In `release-1.0` one mutant of the top survived sign-off's `mutants` check: the seed
-  projector's early-take limit. The specification now states the seed take and handoff
-  rules, the reference model steps through them, and the bench compares `LOOKUP_MAX`
-  and `DEADLINE` of every partition with the model. Sign-off's `mutants` then gives 30
-  of 30 and 20 of 20 at both levels (run `bench-pacing`, record `top-handoff`), and
-  sign-off's gate-level runs with those checks pass on both levels' netlists of
-  `top-hv1`. This item is closed in the flow and waits only for release 1.1's run.
+- Release 1.1. Its run missed the bridge skew (above, record `release-1.1`). The clock
+  tree step now times every `axi_clk` correction, takes up to six rounds and stops the
+  build over 0.06 ns, and it puts a buffer between each tap's padding and the tap.
+  Tried on run `release-1.1`'s placed top (trial `cts-e1`), the `axi_clk` side ended
+  at -0.007 ns in its third round after overshooting once. The next whole run from an
+  empty build folder, about 4 h 50 min, decides the release.
+- The stub pins moved from a pitch of 2.4 um to 4.8 um (x 2,914.56 to 3,548.16 um),
+  which cut the top's detailed routing from 2 h 06 min to 52 min. Chip integration
+  receives the new positions with release 1.1. The integration notes keep release
+  1.0's pin table until then.
 - The Liberty check drives each view's clock pin as a lumped 0.2 pF load, which leaves a
   uniform offset of about 0.04 ns against sign-off (record `handoff-views`), 7 ps
   inside the tolerance at the partition's ports.
+
 ## Layout of the repository
 
 | Folder | Contents |
