@@ -308,12 +308,14 @@ rounds, ends within 0.03 ns and stops the build over 0.06 ns, since sign-off's
 extraction has read up to 0.08 ns from this estimate (``release-1.0``: -0.009 ns at the
 tree, 0.067 ns at sign-off). It also puts a buffer between each tap's padding and the
 tap buffer, so that the tap always sees the same input edge. Trial ``cts-e1`` ran the
-changed step alone on this run's placed top: the ``core_clk`` branches came within
+changed step on this run's placed top: the ``core_clk`` branches came within
 0.068 ns of the target (0.082 ns here), and the ``axi_clk`` side went +0.385, -0.313
 and -0.007 ns, so it ended inside the bound in its third round but still overshot
 once. With the bound set to 0.001 ns the same step stopped with
 ``top_cts: axi_clk registers -0.007 ns from the core-side handshake registers after 3
-rounds``. The changed step has not been run through routing and sign-off.
+rounds``. Continued through global routing, the trial had no overflow, and the
+setup slack before the repair there read -0.341 ns against -0.402 ns in this run. The
+changed step has not been run through detailed routing and sign-off.
 
 Not done and open
 -----------------

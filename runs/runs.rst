@@ -610,13 +610,13 @@ design area (standard cells and macros inside the level's core).
      - ``release-1.1``
    * - ``cts-e1``
      - ``spf_top``
-     - trial of the clock tree step alone on ``release-1.1``'s placed top, with a
-       buffer at each padded tap and every ``axi_clk`` correction timed; branches
-       within 0.068 ns, ``axi_clk`` side -0.007 ns in its third round
+     - trial of the clock tree step and global routing on ``release-1.1``'s placed
+       top, with a buffer at each padded tap and every ``axi_clk`` correction timed;
+       branches within 0.068 ns, ``axi_clk`` side -0.007 ns in its third round
+     - -0.341 (global route, before repair)
      - not reported
-     - not reported
-     - not reported
-     - not routed
+     - +0.030 (global route, before repair)
+     - 0
      - not routed
      - not reported
      - ``release-1.1``
