@@ -403,9 +403,9 @@ sector-image: $(SECTOR_RESULTS)/3_place.odb
 
 # Continuous integration
 # Function of both levels, the partition through placement with its own checks
-# and their bad inputs, and the constraints of both levels before routing. The
-# top's early run reads its synthesized netlist, which needs the partition's
-# abstract.
+# and their bad inputs, the constraints of both levels before routing, and the
+# strict antenna check's bad inputs. The top's early run reads its synthesized
+# netlist, which needs the partition's abstract.
 CI_OUT := build/ci
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: ci ci-function-top ci-function-sector top-early-synth
@@ -438,7 +438,7 @@ top-early-synth: $(SECTOR_EARLY_VIEWS)/spf_sector.lef
 	  -j $(NUM_CORES) --out $(CI_OUT)/spf_top.early
 
 ci: sector-check ci-function-top ci-function-sector sector-selftest sector-early \
-  sector-check-floorplan sector-selftest-floorplan top-early-synth xcheck
+  sector-check-floorplan sector-selftest-floorplan top-early-synth xcheck measures-selftest-antenna
 	@echo "ci: every check passed"
 
 # Four-state reset check

@@ -106,6 +106,7 @@ signoff-layout-measures:
 	$(call signoff_step,utilization,$(MAKE) --no-print-directory measure-utilization)
 	$(call signoff_step,channel_width,$(MAKE) --no-print-directory measure-channels)
 	$(call signoff_step,scan_shift,$(MAKE) --no-print-directory scan-shift-sector scan-shift-top)
+	$(call signoff_step,antenna,$(MAKE) --no-print-directory measure-antenna)
 signoff-top:
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,spf_top,signoff run signoff/spf_top.toml -j $(NUM_CORES))
