@@ -24,11 +24,7 @@ measure-antenna:
 # the wire) and the marginal case (ratio 210, which may stand) must pass.
 ANTENNA_CASES := tests/cases/antenna
 ANTENNA_SELFTEST_OUT ?= $(MEASURES)/selftest_antenna
-define antenna_expect_failure
-	@if $(2) > $(ANTENNA_SELFTEST_OUT)/last.log 2>&1; then cat $(ANTENNA_SELFTEST_OUT)/last.log; echo "measures-selftest-antenna: passed where it must fail: $(1)"; exit 1; fi
-	@grep -q -- "$(1)" $(ANTENNA_SELFTEST_OUT)/last.log || { cat $(ANTENNA_SELFTEST_OUT)/last.log; echo "measures-selftest-antenna: no '$(1)' in the output"; exit 1; }
-	@echo "measures-selftest-antenna: failed as expected with '$(1)'"
-endef
+antenna_expect_failure = $(call expect_failure,measures-selftest-antenna,$(ANTENNA_SELFTEST_OUT),$(1),$(2))
 
 measures-selftest-antenna:
 	@rm -rf $(ANTENNA_SELFTEST_OUT)

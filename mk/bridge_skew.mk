@@ -17,11 +17,7 @@ BRIDGE_CASES := tests/cases/bridge_skew
 BRIDGE_SELFTEST_OUT ?= build/measures/selftest_bridge
 bridge_case = SECTOR_OUT=$(BRIDGE_SELFTEST_OUT)/$(1)/spf_sector TOP_OUT=$(BRIDGE_SELFTEST_OUT)/$(1)/spf_top \
   TOP_SDC=$(BRIDGE_CASES)/$(2) SPF_MODE=func CORNER=$(3) $(FLAT_STA) scripts/bridge_skew.tcl
-define bridge_expect_failure
-	@if $(2) > $(BRIDGE_SELFTEST_OUT)/last.log 2>&1; then echo "measures-selftest-bridge: passed where it must fail: $(1)"; exit 1; fi
-	@grep -q -- "$(1)" $(BRIDGE_SELFTEST_OUT)/last.log || { cat $(BRIDGE_SELFTEST_OUT)/last.log; echo "measures-selftest-bridge: no '$(1)' in the output"; exit 1; }
-	@echo "measures-selftest-bridge: failed as expected with '$(1)'"
-endef
+bridge_expect_failure = $(call expect_failure,measures-selftest-bridge,$(BRIDGE_SELFTEST_OUT),$(1),$(2))
 
 measures-selftest-bridge:
 	@rm -rf $(BRIDGE_SELFTEST_OUT)

@@ -128,11 +128,7 @@ signoff-step-bridge_skew:
 # synthesis reports are derived from the real ones.
 SELFTEST_MEASURES := tests/cases/measures
 SELFTEST_OUT := $(MEASURES)/selftest
-define measures_expect_failure
-	@if $(2) > $(SELFTEST_OUT)/last.log 2>&1; then echo "measures-selftest: passed where it must fail: $(1)"; exit 1; fi
-	@grep -q -- "$(1)" $(SELFTEST_OUT)/last.log || { cat $(SELFTEST_OUT)/last.log; echo "measures-selftest: no '$(1)' in the output"; exit 1; }
-	@echo "measures-selftest: failed as expected with '$(1)'"
-endef
+measures_expect_failure = $(call expect_failure,measures-selftest,$(SELFTEST_OUT),$(1),$(2))
 CASE_OUTS = SECTOR_OUT=$(SELFTEST_OUT)/clock_apart/spf_sector TOP_OUT=$(SELFTEST_OUT)/clock_apart/spf_top \
   TOP_SDC=$(SELFTEST_MEASURES)/flat_case.sdc
 BALANCED_OUTS = SECTOR_OUT=$(SELFTEST_OUT)/balanced/spf_sector TOP_OUT=$(SELFTEST_OUT)/balanced/spf_top \
