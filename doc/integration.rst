@@ -8,16 +8,16 @@ block holds four copies of the hardened partition ``spf_sector`` and two readout
 macros, so its views are built from the partition's abstract.
 
 The figures below come from the signed-off databases of both levels of run
-``release-1.0``, with sign-off's runs on those databases. Both levels end in
-``SIGNOFF PASS``, and the top was built and signed off on the partition's build views of
-the same run. Each table names its run, and a figure that only an earlier run measured
-names that run. Figures that rest on the partition's abstract are estimates, and the
-tables say so.
+``release-1.1b`` (release 1.1), with sign-off's runs on those databases. Both levels end
+in ``SIGNOFF PASS``, and the top was built, repaired and signed off on the partition's
+hand-off views of the same run, the views that you receive. Each table names its run,
+and a figure that only an earlier run measured names that run. Figures that rest on the
+partition's abstract are estimates, and the tables say so.
 
 Placement and pins
 ------------------
 
-.. list-table:: Outline and pin sides, run ``release-1.0``
+.. list-table:: Outline and pin sides, run ``release-1.1b``
    :header-rows: 1
 
    * - Item
@@ -38,10 +38,10 @@ Placement and pins
      - Metal1 to Metal5 and TopMetal1. TopMetal2 is free for the chip.
 
 You place the block unrotated, with its long edges against the aligner and the readout.
-The pins sit on the die edge. The pin order below is that of ``release-1.0``, as
+The pins sit on the die edge. The pin order below is that of ``release-1.1b``, as
 ``flow/scripts/pin_order.tcl`` generated it from the final database.
 
-.. list-table:: Pin order, run ``release-1.0``
+.. list-table:: Pin order, run ``release-1.1b``
    :header-rows: 1
 
    * - Edge
@@ -52,7 +52,7 @@ The pins sit on the die edge. The pin order below is that of ``release-1.0``, as
      - ``stub_window``, ``stub_valid[0]`` to ``[3]``, ``stub_data[0]`` to ``[127]``
        (133 pins)
      - Metal2
-     - x 3,072.96 to 3,389.76, pitch 2.4
+     - x 2,914.56 to 3,548.16, pitch 4.8
    * - South, west to east
      - ``pair_valid``, ``pair_ready``, ``pair_last``, ``pair_window[0]`` to ``[7]``,
        ``pair_data[0]`` to ``[63]`` (75 pins)
@@ -70,10 +70,9 @@ The pins sit on the die edge. The pin order below is that of ``release-1.0``, as
      - Metal3 and Metal5, alternating
      - y 1,729.98 to 1,818.18, pitch 0.84
 
-From release 1.1 on, the stub pins keep their order at a pitch of 4.8 um, from x
-2,914.56 to 3,548.16 um (run ``release-1.1``), which spreads the input stages under
-them. Release 1.1 is not signed off yet, so the table above still holds for the
-released design.
+Release 1.1 keeps the stub pins' order of release 1.0 and doubles their pitch, from
+2.4 um (x 3,072.96 to 3,389.76 um in ``release-1.0``) to 4.8 um, which spreads the input
+stages under them. The other edges are unchanged.
 
 The exact order, with each pin's direction, centre and layer, is generated from the
 final database of each level by ``flow/scripts/pin_order.tcl``, which ``make handoff``
@@ -108,7 +107,7 @@ top's run takes its sources at the crossings above, so your straps must be at th
 pitch or closer. The drops below are from sign-off's static IR analysis, and the total
 is ``make measure-ir`` on the same run.
 
-.. list-table:: Static IR drop, run ``release-1.0``
+.. list-table:: Static IR drop, run ``release-1.1b``
    :header-rows: 1
 
    * - Level
@@ -122,12 +121,12 @@ is ``make measure-ir`` on the same run.
    * - ``spf_top``, from the TopMetal2 crossings to the partition pins and its own
        cells
      - 1.5%
-     - 0.054%
-     - 0.059%
+     - 0.055%
+     - 0.051%
    * - Both levels together
      - 3%
-     - 0.103%
-     - 0.131%
+     - 0.104%
+     - 0.123%
 
 Clocks
 ------
@@ -155,7 +154,7 @@ from its clock pin, with an ``sg13g2_buf_4`` driving the pin. Every port budget 
 from that mean, so you balance your clock to it. The skew column is the farthest port
 register from the mean. The figures are sign-off's in ``func`` mode.
 
-.. list-table:: Insertion delay, run ``release-1.0``
+.. list-table:: Insertion delay, run ``release-1.1b``
    :header-rows: 1
 
    * - Corner
@@ -164,24 +163,24 @@ register from the mean. The figures are sign-off's in ``func`` mode.
      - Port registers from the mean, ``core_clk``
      - Partition ``core_clk`` insertion delay
    * - slow, 1.08 V, 125 C
-     - 6.074 ns
-     - 6.153 ns
-     - 0.166 ns
+     - 6.030 ns
+     - 6.061 ns
+     - 0.173 ns
      - 2.853 ns
    * - typical, 1.2 V, 25 C
-     - 3.768 ns
-     - 3.845 ns
-     - 0.123 ns
+     - 3.740 ns
+     - 3.780 ns
+     - 0.114 ns
      - 1.815 ns
    * - fast, 1.32 V, -40 C
-     - 2.489 ns
-     - 2.596 ns
-     - 0.113 ns
+     - 2.478 ns
+     - 2.547 ns
+     - 0.124 ns
      - 1.245 ns
 
 The Liberty views' clock-tree arcs give the earliest and latest sink, the partitions'
-own trees included: 5.012 ns and 6.822 ns on ``core_clk`` at the slow corner, around the
-mean of 6.074 ns (``make liberty-check`` on the views of ``release-1.0``). The port
+own trees included: 4.961 ns and 6.925 ns on ``core_clk`` at the slow corner, around the
+mean of 6.030 ns (``make liberty-check`` on the views of ``release-1.1b``). The port
 budgets count from the mean in the table above, not from either arc.
 
 Port budgets
@@ -189,9 +188,11 @@ Port budgets
 
 Each interface has these delays outside the block, counted from the insertion delay
 above. Every input is timed as driven by ``sg13g2_buf_4`` and every output as loaded
-with 10 fF. The worst slack is sign-off's over the paths that it lists for each port.
+with 10 fF. In ``func`` the worst slack is each port's worst over all its paths, timed
+on sign-off's netlist, parasitics and constraints by ``make liberty-check``; in
+``shift`` it is sign-off's over the paths that it lists for each port.
 
-.. list-table:: Port budgets, run ``release-1.0``
+.. list-table:: Port budgets, run ``release-1.1b``
    :header-rows: 1
 
    * - Ports
@@ -202,43 +203,43 @@ with 10 fF. The worst slack is sign-off's over the paths that it lists for each 
    * - ``stub_*``
      - ``core_clk``
      - 3.3 ns, input
-     - 1.291 / 0.570 ns
-     - 3.502 / 0.154 ns
+     - 1.670 / 0.574 ns
+     - 3.604 / 0.151 ns
    * - ``pair_ready``
      - ``core_clk``
      - 3.75 ns, input
-     - 0.397 / 0.542 ns
-     - 2.805 / 0.183 ns
+     - 0.384 / 0.501 ns
+     - 2.761 / 0.160 ns
    * - ``pair_valid``, ``pair_last``, ``pair_window``, ``pair_data``
      - ``core_clk``
      - 3.75 ns, output
-     - 2.385 / 0.626 ns
-     - 3.669 / 0.191 ns
+     - 2.366 / 0.618 ns
+     - 3.651 / 0.191 ns
    * - ``s_axi_*`` inputs
      - ``axi_clk``
      - 9.0 ns
-     - 3.748 / 0.470 ns
-     - 5.921 / 0.156 ns
+     - 3.652 / 0.459 ns
+     - 5.945 / 0.157 ns
    * - ``s_axi_*`` outputs
      - ``axi_clk``
      - 9.0 ns
-     - 6.695 / 0.456 ns
-     - 7.139 / 0.153 ns
+     - 6.685 / 0.453 ns
+     - 7.131 / 0.152 ns
    * - ``scan_in``, ``scan_en``, ``test_mode``
      - ``core_clk``
      - 4.5 ns, input
-     - 0.388 / 0.919 ns
-     - 2.181 / 0.253 ns
+     - 0.345 / 0.738 ns
+     - 2.144 / 0.278 ns
    * - ``scan_out``
      - ``core_clk``
      - 4.5 ns, output
-     - 0.415 / 0.516 ns
-     - 2.037 / 0.138 ns
+     - 0.248 / 0.632 ns
+     - 2.064 / 0.185 ns
    * - every port in ``shift``
      - its clock at 50 ns
      - 20 ns
-     - 25.776 / 0.456 ns
-     - 28.163 / 0.138 ns
+     - 24.424 / 0.459 ns
+     - 27.485 / 0.151 ns
 
 The ``scan_out`` paths of chains 0 to 15 start inside the partitions, so their figures
 rest on the partition's Liberty view and are estimates. In ``func`` the paths from
@@ -290,10 +291,10 @@ Scan
 In ``shift`` mode you hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
 50 ns (20 MHz). The clock gates are then open and the reset synchronizers bypassed, so
 the reset ports act on every flip-flop. The lengths are from the shift simulation of
-the top of ``release-1.0`` with its partition (``make scan-shift-top``), which passed
+the top of ``release-1.1b`` with its partition (``make scan-shift-top``), which passed
 on every chain.
 
-.. list-table:: Scan chains, run ``release-1.0``
+.. list-table:: Scan chains, run ``release-1.1b``
    :header-rows: 1
 
    * - Chains
@@ -307,11 +308,11 @@ on every chain.
    * - 16
      - ``core_clk``
      - top
-     - 1,179
+     - 1,178
    * - 17
      - ``core_clk``
      - top
-     - 886
+     - 887
    * - 18
      - ``core_clk``
      - top
@@ -392,11 +393,12 @@ Note these limits of the views:
 constraints and compares every port's slack with the port's worst path on sign-off's
 own netlist, Liberty files, parasitics and constraints, which a timing session of its
 own reads first. The tolerance is 0.05 ns. The reset ports of the top are left out,
-because sign-off bounds them by ``set_max_delay`` alone. The differences below, model minus sign-off, are from
-the hand-off views of both levels of ``release-1.0`` (647 port checks of the top, 646 at
-the fast corner, and 547 of the partition).
+because sign-off bounds them by ``set_max_delay`` alone. The differences below, model
+minus sign-off, are from the hand-off views of both levels of ``release-1.1b`` (672 port
+checks of the top and 548 of the partition at each corner, every port check of both
+views).
 
-.. list-table:: Liberty views against sign-off, run ``release-1.0``
+.. list-table:: Liberty views against sign-off, run ``release-1.1b``
    :header-rows: 1
 
    * - Level
@@ -407,32 +409,32 @@ the fast corner, and 547 of the partition).
      - Output hold
    * - ``spf_top``
      - slow
-     - -0.022 to +0.001 ns
-     - -0.286 to +0.046 ns
-     - -0.001 to +0.001 ns
-     - -0.001 to +0.001 ns
+     - -0.009 to +0.001 ns
+     - -0.001 to +0.041 ns
+     - -0.001 to +0.002 ns
+     - -0.002 to +0.001 ns
    * - ``spf_top``
      - typical
-     - -0.019 to 0.000 ns
-     - -0.189 to +0.031 ns
-     - -0.001 to +0.001 ns
-     - -0.001 to +0.001 ns
+     - -0.013 to 0.000 ns
+     - -0.001 to +0.022 ns
+     - -0.001 to +0.002 ns
+     - -0.002 to +0.001 ns
    * - ``spf_top``
      - fast
-     - -0.016 to 0.000 ns
-     - 0.000 to +0.023 ns
+     - -0.006 to +0.003 ns
+     - 0.000 to +0.019 ns
      - 0.000 to +0.002 ns
-     - -0.001 to 0.000 ns
+     - -0.002 to 0.000 ns
    * - ``spf_sector``
      - slow
      - +0.036 to +0.039 ns
-     - -0.043 to -0.034 ns
+     - -0.043 to -0.027 ns
      - -0.043 to -0.041 ns
      - +0.037 to +0.039 ns
    * - ``spf_sector``
      - typical
      - +0.033 to +0.035 ns
-     - -0.039 to -0.035 ns
+     - -0.039 to -0.031 ns
      - -0.039 to -0.037 ns
      - +0.033 to +0.036 ns
    * - ``spf_sector``
@@ -442,24 +444,20 @@ the fast corner, and 547 of the partition).
      - -0.034 to -0.027 ns
      - +0.024 to +0.031 ns
 
-The views of both levels agree with sign-off within the tolerance at every port and
-corner. The table was made when the check compared each port with the one path that
-sign-off lists for each endpoint, which is not always the port's worst: the views give
-the hold of ``s_axi_wvalid`` and ``s_axi_arvalid`` 0.286 and 0.212 ns under those listed
-figures at the slow corner, and within 0.03 ns of the ports' worst hold paths (0.82 and
-1.00 ns, record ``release-1.0``). The check in its present form compares all 672 port
-checks of the top and 548 of the partition at each corner with the worst paths, and
-passes on the same views with differences of at most 0.046 ns (record
-``top-handoff``).
+The views of both levels agree with sign-off within the tolerance at every port check
+and corner. The largest difference is 0.043 ns, at the partition's ``out_valid`` setup
+at the slow corner. Release 1.0's views were checked when the check compared each port
+with the one path that sign-off lists for each endpoint, which is not always the
+port's worst (record ``release-1.0``).
 
 Partition abstract
 ------------------
 
 ``spf_sector`` is hardened once and placed four times (``u_sector0`` to
-``u_sector3``). Its LEF in ``build/handoff/spf_sector/`` is the one the top was built
-and signed off with. Its Liberty views there are written after the partition's sign-off,
-as described above; the top was built with a nominal set written before it (below).
-Its outline is 1,570 um by 1,400 um, with 213 pins on the north
+``u_sector3``). Its LEF and Liberty views in ``build/handoff/spf_sector/`` are the
+ones the top was built, repaired and signed off with: the views are written from
+sign-off's extraction of the partition's final database, as described above, before any
+top stage that reads the partition's timing. Its outline is 1,570 um by 1,400 um, with 213 pins on the north
 edge and 80 on the south edge, all on Metal2, and supply pins on Metal5.
 
 The LEF obstructs Metal1 to Metal3 over the whole partition. Its Metal5 obstruction
@@ -468,16 +466,15 @@ short of the north edge and 100 um short of the south edge. Inside those bands i
 only the partition's supply straps and each signal segment or via landing that the
 router left there, grown by 0.6 um, so the top can route over them.
 
-The top is built with the partition's build views, written right after the
-partition's ECO from its own nominal extraction, without the derate and with ideal
-input edges. The abstract also writes ``spf_sector_CORNER_latency.txt``, the mean clock
-arrival over the partition's registers, and the top's tree is balanced to it. Against
-sign-off of ``release-1.0`` those build views are optimistic by up to 0.319 ns at the
-slow corner (510 of 547 figures over the tolerance), and their mean arrivals (2.492,
-1.652 and 1.185 ns) lie under sign-off's (2.853, 1.815 and 1.245 ns). The top's own
-sign-off on paths into and out of the partitions is therefore an estimate, and the flat
-timing across both levels (``make measure-flat-timing``) covers those paths with each
-level's netlist and parasitics.
+Release 1.0's top was built with the partition's build views, written right after
+the partition's ECO from its own nominal extraction, without the derate and with ideal
+input edges. Against sign-off of ``release-1.0`` those build views were optimistic by up
+to 0.319 ns at the slow corner (510 of 547 figures over the tolerance), and their mean
+arrivals (2.492, 1.652 and 1.185 ns) lay under sign-off's (2.853, 1.815 and 1.245 ns),
+so release 1.0's own top sign-off on paths into and out of the partitions was an
+estimate. In both releases the flat timing across both levels
+(``make measure-flat-timing``) covers those paths with each level's netlist and
+parasitics.
 
 From release 1.1 on, ``make signoff`` writes the hand-off views before any top stage,
 and the top is built, repaired and signed off on them. Its tree balances each partition
@@ -488,5 +485,6 @@ corner reads 2.584 ns. Sign-off's figure in the table above counts from an
 ``sg13g2_buf_4`` at the pin, whose 0.33 ns edge lengthens the tree, so you balance
 your clock to the first figure when your buffer gives a faster edge. Run ``top-hv1``
 built the top that way (record ``top-handoff``) and read the level skew at 0.420 ns
-(slow) and 0.255 ns (fast), against 0.475 and 0.327 ns for ``release-1.0``, and run
-``release-1.1`` read 0.365 and 0.243 ns (record ``release-1.1``).
+(slow) and 0.255 ns (fast), against 0.475 and 0.327 ns for ``release-1.0``; run
+``release-1.1`` read 0.365 and 0.243 ns (record ``release-1.1``), and run
+``release-1.1b`` read 0.349 and 0.264 ns (record ``release-1.1b``).

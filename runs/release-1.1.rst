@@ -1,6 +1,9 @@
 Release 1.1
 ===========
 
+This is the record of the first run of release 1.1. Its second run, ``release-1.1b``
+at ``0cc7824``, signed release 1.1 off (record ``release-1.1b``).
+
 Run ``release-1.1`` is ``make signoff NUM_CORES=14`` in one clean clone of commit
 ``f31ec0b``, with an empty build folder and the locked limits beside the checkout. It
 started at 02:45:49 UTC and ended at 07:33:35, 4 h 48 min, without a restart. Both

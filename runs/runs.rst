@@ -620,3 +620,54 @@ design area (standard cells and macros inside the level's core).
      - not routed
      - not reported
      - ``release-1.1``
+   * - ``release-1.1b``
+     - ``spf_sector``
+     - ``make signoff`` from an empty build folder at ``0cc7824``, 14 threads, no
+       restart; whole sign-off, SIGNOFF PASS (30 checks), and PASS with ``--release``;
+       final database the same as ``release-1.1``'s
+     - +0.201 (sign-off)
+     - 0.0
+     - +0.046 (sign-off, fast)
+     - not recorded
+     - 0 (router), DRC clean
+     - 1,202,532 (sign-off cell area)
+     - ``release-1.1b``
+   * - ``release-1.1b``
+     - ``spf_top``
+     - same run, on the partition's hand-off views, with the clock tree step that times
+       every ``axi_clk`` correction; GDS after three ECO rounds; whole sign-off,
+       SIGNOFF PASS (31 checks), and PASS with ``--release``; every own step passed;
+       release 1.1
+     - +0.118 (sign-off)
+     - 0.0
+     - +0.051 (sign-off, fast)
+     - 0, without ``-allow_congestion``
+     - 0 (router), DRC clean
+     - 557,034 (sign-off cell area)
+     - ``release-1.1b``
+   * - ``antenna-r12``
+     - ``spf_top``
+     - ``scripts/antenna_strict.sh`` (the recipe of ``make measure-antenna``) at
+       ``13a4c16`` on ``release-1.1b``'s top layout, two threads, 2,214 s: 7 gates over
+       the kit's ratio of 200, at 200.4 to 203.8, none over the 220 that may stand
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 7 gates at ratios of 200.4 to 203.8, which may stand
+     - not reported
+     - ``release-1.1b``
+   * - ``antenna-r11``
+     - ``spf_top``
+     - ``make measure-antenna`` at ``ea2f572`` on ``release-1.1``'s top layout (both
+       levels merged), two threads, 34 minutes: 9 transistor gates over the kit's
+       ratio of 200, at 200.4 to 206.9 (five inside two SRAM macros, two on a
+       partition scan flip-flop's scan input, two on a top one's on
+       ``cfg_wdata[26]``), none over the 220 that may stand
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 9 gates at ratios of 200.4 to 206.9, which may stand
+     - not reported
+     - ``release-1.1b``
