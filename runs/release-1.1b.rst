@@ -288,7 +288,8 @@ partition 1 (``g_sector[1].g_lane[3].lane_data[6]``, 5.815 ns) against
 stage's ``g_port[0].u_port.u_stream.skid_valid`` (2.393 ns) against
 ``u_sector0/u_queue/out_data[1]`` (2.657 ns), 0.264 ns apart. Against ``release-1.0``
 (0.475 and 0.327 ns) the top's tree, balanced to the hand-off views' latency table,
-buys 0.126 ns (slow) and 0.063 ns (fast) of the 0.5 ns.
+buys 0.126 ns (slow) and 0.063 ns (fast) of the 0.5 ns, and flat timing's worst hold
+rose from +0.015 to +0.050 ns.
 
 Bridge skew
 -----------

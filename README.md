@@ -32,7 +32,7 @@ views. The open items are listed below.
 | IR drop of both levels, VDD / VSS | 3% | 0.103 / 0.131% | 0.104 / 0.123% |
 | Mutants caught, top and partition | 26 of 30, 14 of 20 | 29 and 28 of 30 | 30 and 30 of 30 |
 | Liberty views against sign-off | 0.05 ns | listed ports only | every port check within, largest 0.043 ns |
-| Strict antenna check of the merged top layout | ratio 220 | not run | 7 gates at 200.4 to 203.8 |
+| Strict antenna check of the merged top layout | kit ratio 200, up to 220 may stand | not run | 7 gates at 200.4 to 203.8 |
 | Scan shift, 20 chains | every bit | pass | pass |
 | Whole `make signoff`, 14 threads | about 6 h | 5 h 39 min | 5 h 11 min |
 
