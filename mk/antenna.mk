@@ -24,7 +24,7 @@ measure-antenna:
 # the wire) and the marginal case (ratio 210, which may stand) must pass.
 ANTENNA_CASES := tests/cases/antenna
 ANTENNA_SELFTEST_OUT ?= $(MEASURES)/selftest_antenna
-antenna_expect_failure = $(call expect_failure,measures-selftest-antenna,$(ANTENNA_SELFTEST_OUT),$(1),$(2))
+antenna_expect_failure = $(call fails_with,measures-selftest-antenna,$(ANTENNA_SELFTEST_OUT),$(1),$(2))
 
 measures-selftest-antenna:
 	@rm -rf $(ANTENNA_SELFTEST_OUT)

@@ -17,7 +17,7 @@ BRIDGE_CASES := tests/cases/bridge_skew
 BRIDGE_SELFTEST_OUT ?= build/measures/selftest_bridge
 bridge_case = SECTOR_OUT=$(BRIDGE_SELFTEST_OUT)/$(1)/spf_sector TOP_OUT=$(BRIDGE_SELFTEST_OUT)/$(1)/spf_top \
   TOP_SDC=$(BRIDGE_CASES)/$(2) SPF_MODE=func CORNER=$(3) $(FLAT_STA) scripts/bridge_skew.tcl
-bridge_expect_failure = $(call expect_failure,measures-selftest-bridge,$(BRIDGE_SELFTEST_OUT),$(1),$(2))
+bridge_expect_failure = $(call fails_with,measures-selftest-bridge,$(BRIDGE_SELFTEST_OUT),$(1),$(2))
 
 measures-selftest-bridge:
 	@rm -rf $(BRIDGE_SELFTEST_OUT)

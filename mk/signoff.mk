@@ -128,7 +128,7 @@ signoff-step-bridge_skew:
 # synthesis reports are derived from the real ones.
 SELFTEST_MEASURES := tests/cases/measures
 SELFTEST_OUT := $(MEASURES)/selftest
-measures_expect_failure = $(call expect_failure,measures-selftest,$(SELFTEST_OUT),$(1),$(2))
+measures_expect_failure = $(call fails_with,measures-selftest,$(SELFTEST_OUT),$(1),$(2))
 CASE_OUTS = SECTOR_OUT=$(SELFTEST_OUT)/clock_apart/spf_sector TOP_OUT=$(SELFTEST_OUT)/clock_apart/spf_top \
   TOP_SDC=$(SELFTEST_MEASURES)/flat_case.sdc
 BALANCED_OUTS = SECTOR_OUT=$(SELFTEST_OUT)/balanced/spf_sector TOP_OUT=$(SELFTEST_OUT)/balanced/spf_top \
