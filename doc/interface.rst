@@ -105,11 +105,12 @@ Pair output (south edge)
 The output follows the valid/ready rules of AXI4-Stream: once ``pair_valid`` is
 high, it and the other outputs hold until the transfer. Windows leave in the order
 of their numbers. Within a window the pairs leave in non-decreasing order of the
-seed's bend, read as a signed number. The order of pairs of equal bend is free. A
-window with no pairs sends nothing, and a discarded window sends nothing.
+seed's bend, read as a signed number. Pairs of equal bend leave in partition order,
+lowest first, and in a free order within one partition. A window with no pairs sends
+nothing, and a discarded window sends nothing.
 
 Windows are numbered at the strobe. The window opened by the first strobe after a
-core reset is number 0, and each later strobe adds 1, modulo 256. At most 32
+core reset is number 0, and each later strobe adds 1, modulo 256. At most 33
 windows can be held inside the block at once (see the specification, Backpressure),
 so the number is never ambiguous to the receiver. Discarded windows leave gaps in
 the numbers.
@@ -162,9 +163,11 @@ All ``s_axi_`` ports are on ``axi_clk``.
 The slave has no ``WSTRB`` or ``PROT`` inputs. Every write is a full word, and
 address bits ``[1:0]`` are ignored. The slave handles one access at a time. It
 accepts a write when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and
-raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. When a read
-and a write are both waiting in the same cycle, the write is taken first. Responses
-are OKAY (``2'b00``) or SLVERR (``2'b10``).
+raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. The slave
+chooses at an ``axi_clk`` edge at which it is idle: a write whose ``s_axi_awvalid``
+and ``s_axi_wvalid`` are both high at that edge, else a read, and the chosen ready
+outputs are high in the next cycle. Responses are OKAY (``2'b00``) or SLVERR
+(``2'b10``).
 
 While ``axi_rst_n`` or the core reset holds either side in reset, all three ready
 outputs are low and no access is accepted. ``s_axi_bvalid`` and ``s_axi_rvalid``
@@ -280,7 +283,8 @@ Top registers, ``0x000`` to ``0x0FF``:
      - 0
      - Writing 1 requests a commit: the next strobe loads every WL register of the
        top and of the four partitions. The bit reads 1 from the write until the last
-       partition has loaded. Writing 0 has no effect.
+       partition has loaded. Writing 1 while the bit reads 1 joins the pending commit.
+       Writing 0 has no effect.
    * - ``0x010 + 8k``
      - ``SECT_LO[k]``
      - WL
@@ -400,8 +404,9 @@ Partition ``k`` registers, base ``0x100 * (k + 1)``, offsets below:
        that closes the window (see the specification, Latency). A window cut by the
        deadline counts 49. A window's figure follows from its seeds and their
        candidates by the take and handoff rules of the specification (Lookup
-       schedule, Seed take and handoff), and from the round-robin pointers left by earlier windows since
-       the last core reset.
+       schedule, Seed take and handoff), and from the round-robin pointers left by
+       earlier windows since the last core reset. A window's figure enters it, and its
+       drops ``DEADLINE``, at the end of cycle 49 of the Lookup schedule.
    * - ``0xE4``
      - ``SEED_LAT_MAX``
      - MON
@@ -433,7 +438,8 @@ Requests that meet
      - Outcome
    * - AXI slave
      - Read and write waiting in the same cycle
-     - The write is taken first, the read in the next free turn.
+     - The write is taken first. A read waits while writes are presented back to
+       back, and is taken at the first choosing edge without a complete write.
    * - ``TOL[b]`` during traffic
      - A write while windows are being checked
      - Accepted. A seed takes its tolerances when it is projected, so seeds
@@ -532,7 +538,8 @@ partition's side.
    * - ``out_free``
      - 1
      - out
-     - The output buffer has a free window slot.
+     - High in every cycle in which a window slot is empty. A slot empties in the
+       cycle after its window's last item enters the output register.
    * - ``out_valid``
      - 1
      - out
@@ -556,7 +563,8 @@ partition's side.
    * - ``cfg_req``
      - 1
      - in
-     - One-cycle register request for this partition.
+     - One-cycle register request for this partition. Requests may come in
+       consecutive cycles and are performed in order.
    * - ``cfg_write``
      - 1
      - in
@@ -564,7 +572,7 @@ partition's side.
    * - ``cfg_addr``
      - 8
      - in
-     - Byte offset within the partition's registers.
+     - Byte offset within the partition's registers. Bits ``[1:0]`` are ignored.
    * - ``cfg_wdata``
      - 32
      - in
@@ -594,6 +602,7 @@ partition's side.
      - in, out
      - The partition's four chains.
 
+The ``out_`` outputs follow the valid/ready rules of AXI4-Stream, as at ``pair_``.
 The copy cycle is cycle 56 after the partition's strobe, where cycle 0 is the cycle
 in which ``in_window`` is high at the partition's pins. ``in_keep`` is taken in
 that cycle, in all four partitions alike.
