@@ -369,9 +369,9 @@ CHECK_PLACED = FLOW_HOME=$(FLOW_HOME) SPF_MODE=flow openroad -no_init -exit -thr
 sector-check: $(SECTOR_RESULTS)/3_3_place_gp.odb
 	PLACED_ODB=$< SDC_FILE=constraints/spf_sector.sdc $(CHECK_PLACED)
 
+CHECK_FLOORPLAN = CONFIG=$(SECTOR_CONFIG) FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 sector-check-floorplan: $(SECTOR_RESULTS)/3_place.odb
-	PLACED_ODB=$< CONFIG=$(SECTOR_CONFIG) FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	PLACED_ODB=$< $(CHECK_FLOORPLAN)
 
 # Bad inputs
 # Each case must make its check fail with the message given.
@@ -389,8 +389,8 @@ sector-selftest: $(SECTOR_RESULTS)/3_3_place_gp.odb
 	$(call expect_failure,not on a POWER net,$(GLOBAL_PLACED) SDC_FILE=constraints/spf_sector.sdc CHECK_EDIT=$(SELFTEST)/bank_supply_open.tcl $(CHECK_PLACED))
 
 sector-selftest-floorplan: $(SECTOR_RESULTS)/3_place.odb
-	$(call expect_failure,orientation,PLACED_ODB=$< CONFIG=$(SECTOR_CONFIG) CHECK_EDIT=$(SELFTEST)/bank_flipped.tcl \
-	  openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl)
+	$(call expect_failure,orientation,PLACED_ODB=$< CHECK_EDIT=$(SELFTEST)/bank_flipped.tcl $(CHECK_FLOORPLAN))
+	$(call expect_failure,no scan chain,PLACED_ODB=$< CHECK_EDIT=$(SELFTEST)/chains_unstitched.tcl $(CHECK_FLOORPLAN))
 
 # Constraints and taps before routing
 sector-early: $(SECTOR_RESULTS)/3_3_place_gp.odb

@@ -244,8 +244,10 @@ foreach bterm [$block getBTerms] {
     fail "chain ending at [$bterm getName] breaks after $length flops"
   }
 }
+# The chains are stitched right after global placement, which every database
+# checked here has passed, so a partition without chains fails.
 if {$chains == 0} {
-  puts "check_floorplan: note scan chains are not stitched yet"
+  fail "no scan chain reaches a scan_out port, 4 chains through all $scan_flops scan flops are expected"
 } elseif {$chains != 4 || $chained != $scan_flops} {
   fail "$chains chains hold $chained of $scan_flops scan flops, the partition has 4 chains through all"
 } else {
