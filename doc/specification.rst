@@ -1125,13 +1125,25 @@ window. Its runs take under 40 seconds together.
      - AXI reset alone at 4 ``axi_clk`` cycles, at the same points
      - no response, a write done at most once, traffic unaffected (R3)
    * - ``reset_both``
-     - both resets together and overlapping, at their minimum lengths
-     - recovery of both sides and of traffic (R3)
+     - both resets together in mid-traffic and in each cycle of an AXI transfer, then
+       overlapping at their minimum lengths, the second falling 1 to 7 ``core_clk``
+       cycles after the first in either order, in each cycle of a write and of a read,
+       and in mid-traffic together or 1 to 5 cycles apart in either order, with an
+       access cut
+     - the rules of Accesses cut by a reset (those of a core reset alone for an answer
+       taken before a later AXI reset), no cut write performed after the release,
+       accesses in the first cycle after the earlier and the later release, recovery
+       of traffic against the model (R3)
    * - ``config``
      - commits during traffic, a ``TOL`` write during traffic, SLVERR cases, stubs on
        every sector bound and one bin beyond
      - every window against the setting it opened with, ``DUP`` and ``BIN_RANGE``
        (R8, R10)
+
+Every run starts from the random start state with both resets at their minimum
+lengths, the second falling 1 to 4 ``core_clk`` cycles after the first. The run's
+name sets the order, so the core reset is released first in ``workload``,
+``random``, ``reset_core`` and ``reset_both``, and the AXI reset in the others.
 
 Every run except ``burst`` and ``config``, whose register reads of ``TOL`` meet
 takes, reads ``LOOKUP_MAX`` and ``DEADLINE`` of each partition after its traffic

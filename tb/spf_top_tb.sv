@@ -595,6 +595,8 @@ module spf_top_tb;
       if (!core_rst_n && core_reset_edges >= CROSSING_EDGES &&
           (s_axi_awvalid && s_axi_awready || s_axi_arvalid && s_axi_arready))
         fail("AXI access accepted while core_rst_n is low");
+      if (!core_rst_n && core_reset_edges >= CROSSING_EDGES && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail("AXI ready high while core_rst_n is low");
       if (!core_rst_n && (s_axi_awvalid && s_axi_awready || s_axi_arvalid && s_axi_arready))
         accepted_in_core_reset++;
       if (!core_rst_n && (s_axi_bvalid || s_axi_rvalid) && response_reset_edge < 0)
@@ -705,11 +707,13 @@ module spf_top_tb;
         return;
       end
     end
+    // An answer taken at the axi_clk edge before an AXI reset fell completes the
+    // access, although the reset is seen at the same falling edge of core_clk
     s_axi_bready = 1'b1;
     while (b_count == b_before) begin
       axi_step();
       steps++;
-      if (axi_resets != resets_before) begin
+      if (axi_resets != resets_before && b_count == b_before) begin
         s_axi_bready = 1'b0;
         status = ABANDONED;
         return;
@@ -764,7 +768,7 @@ module spf_top_tb;
     while (r_count == r_before) begin
       axi_step();
       steps++;
-      if (axi_resets != resets_before) begin
+      if (axi_resets != resets_before && r_count == r_before) begin
         s_axi_rready = 1'b0;
         status = ABANDONED;
         return;
@@ -983,6 +987,8 @@ module spf_top_tb;
   task automatic start_core_reset();
     core_rst_n = 1'b0;
     accesses_since_reset = 0;
+    if (driving && stop_at_strobe_after < 0)
+      stop_at_strobe_after = int'(core_cycle);
     if (expect_active) begin
       segment_aborted = 1'b1;
       abort_cycle = core_cycle;
@@ -991,18 +997,45 @@ module spf_top_tb;
     collecting = 1'b0;
   endtask
 
-  // Called on a core_clk falling edge; ends on the falling edge that releases
-  task automatic pulse_reset(input bit core, input bit axi);
-    if (core)
-      start_core_reset();
-    if (axi) begin
-      axi_rst_n = 1'b0;
-      axi_resets++;
-      accesses_since_reset = 0;
+  int first_releases = 0;
+
+  // Lower core_rst_n at falling edge core_at of core_clk and axi_rst_n at axi_at,
+  // counted from the call (-1 leaves a reset high), and hold each for exactly its
+  // minimum length. Called on a core_clk falling edge; ends on the falling edge
+  // that releases the later one.
+  task automatic pulse_resets(input int core_at, input int axi_at);
+    int core_end;
+    int axi_end;
+    int first_end;
+    int last_end;
+    core_end = core_at < 0 ? -1 : core_at + CORE_RESET_CYCLES;
+    axi_end = axi_at < 0 ? -1 : axi_at + 2 * AXI_RESET_CYCLES;
+    if (core_end < 0 || axi_end >= 0 && axi_end < core_end)
+      first_end = axi_end;
+    else
+      first_end = core_end;
+    last_end = core_end > axi_end ? core_end : axi_end;
+    for (int step = 0; step <= last_end; step++) begin
+      if (step > 0)
+        @(negedge core_clk);
+      if (step == core_end)
+        core_rst_n = 1'b1;
+      if (step == axi_end)
+        axi_rst_n = 1'b1;
+      if (step == first_end)
+        first_releases++;
+      if (step == core_at)
+        start_core_reset();
+      if (step == axi_at) begin
+        axi_rst_n = 1'b0;
+        axi_resets++;
+        accesses_since_reset = 0;
+      end
     end
-    repeat (core ? CORE_RESET_CYCLES : 2 * AXI_RESET_CYCLES) @(negedge core_clk);
-    core_rst_n = 1'b1;
-    axi_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reset(input bit core, input bit axi);
+    pulse_resets(core ? 0 : -1, axi ? 0 : -1);
   endtask
 
   // Figures
@@ -1025,12 +1058,41 @@ module spf_top_tb;
   //--------------------------------------------------------------------------
   // Runs
 
+  // Make an edge on both resets so that they act from any start state. The run
+  // name picks which reset falls first and how many cycles before the other, and
+  // each is held for exactly its minimum length (8 core_clk cycles, which is 4
+  // axi_clk cycles), so the runs release them in both orders.
   task automatic initial_reset();
-    // Make an edge on both resets so that they act from any start state
+    int name_code;
+    bit core_first;
+    int gap;
+    name_code = 0;
+    for (int i = 0; i < test.len(); i++)
+      name_code += int'(test[i]);
+    core_first = name_code % 2 == 1;
+    gap = 1 + (name_code / 2) % 4;
+    if (core_first)
+      $display("initial reset: core reset first, AXI reset %0d cycles later, each for %0d core cycles", gap,
+               CORE_RESET_CYCLES);
+    else
+      $display("initial reset: AXI reset first, core reset %0d cycles later, each for %0d core cycles", gap,
+               CORE_RESET_CYCLES);
     #(period_ns * 0.25);
-    core_rst_n = 1'b0;
-    axi_rst_n = 1'b0;
-    repeat (CORE_RESET_CYCLES + 4) @(negedge core_clk);
+    if (core_first)
+      core_rst_n = 1'b0;
+    else
+      axi_rst_n = 1'b0;
+    repeat (gap) @(negedge core_clk);
+    if (core_first)
+      axi_rst_n = 1'b0;
+    else
+      core_rst_n = 1'b0;
+    #(period_ns * (real'(CORE_RESET_CYCLES - gap) + 0.25));
+    if (core_first)
+      core_rst_n = 1'b1;
+    else
+      axi_rst_n = 1'b1;
+    repeat (gap) @(negedge core_clk);
     core_rst_n = 1'b1;
     axi_rst_n = 1'b1;
     outputs_judged = 1'b1;
@@ -1160,9 +1222,13 @@ module spf_top_tb;
       fail($sformatf("write then read of TOL[3][9]: %b, %b, data 0x%0h", write_resp, read_resp, data));
   endtask
 
-  // One access cut by a reset: which = 1 core, 2 axi, 3 both
+  // One access cut by a reset: which = 1 core, 2 axi, 3 both. With both, the
+  // reset named by core_first falls first and the other gap cycles later. In
+  // traffic a read of the target from the first release and a write of
+  // TOL[0][9] from the later one take the place of the plain read after it.
   task automatic cut_access(input int which, input logic [11:0] target, input bit is_write, input int parity,
-                            input int offset);
+                            input int offset, input bit core_first = 1'b0, input int gap = 0,
+                            input bit in_traffic = 1'b0);
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] value;
@@ -1179,6 +1245,8 @@ module spf_top_tb;
     int b_before;
     int r_before;
     int taken_in_reset;
+    int releases_before;
+    bit core_rules;
 
     old_value = 32'h0000_0100 + 32'(offset);
     new_value = which == 2 ? 32'h0000_0200 + 32'(offset) : 32'h0011_0222;
@@ -1196,6 +1264,7 @@ module spf_top_tb;
     r_before = r_count;
     finished = 1'b0;
     released = 1'b0;
+    releases_before = first_releases;
     fork
       begin
         if (is_write)
@@ -1211,14 +1280,27 @@ module spf_top_tb;
         given = answered || (is_write ? s_axi_bvalid : s_axi_rvalid);
         taken_in_reset = accepted_in_core_reset;
         response_reset_edge = -1;
-        pulse_reset(which != 2, which != 1);
+        if (which == 3)
+          pulse_resets(core_first ? 0 : gap, core_first ? gap : 0);
+        else
+          pulse_reset(which == 1, which == 2);
         taken_in_reset = accepted_in_core_reset - taken_in_reset;
         released = 1'b1;
+        if (in_traffic)
+          write_ok(part_reg(0, 8'h24), 32'h0015_0123, 1'b1);
+      end
+      begin
+        if (in_traffic) begin
+          wait (first_releases != releases_before);
+          read_expect(target, 0, 1'b1);
+        end
       end
     join
 
-    // Outcome of the cut access
-    if (which == 1) begin
+    // Outcome of the cut access. A response taken between a core reset and a
+    // later AXI reset follows the rules of a core reset alone.
+    core_rules = which == 1 || which == 3 && core_first && gap > 0 && status == DONE;
+    if (core_rules) begin
       if (status != DONE) begin
         fail("access cut by a core reset did not complete");
       end else if (accepted && !given && taken_in_reset == 0 && resp == 2'b00 &&
@@ -1239,13 +1321,19 @@ module spf_top_tb;
         if (resp != 2'b00 || (!is_write && value != old_value))
           fail($sformatf("%s answered before a core reset at offset %0d: %b data 0x%0h",
                          is_write ? "write" : "read", offset, resp, value));
-      end else begin
+      end else if (which == 1) begin
         if (resp != 2'b00 || (!is_write && value != 0))
           fail($sformatf("%s waiting through a core reset at offset %0d: %b data 0x%0h, expected OKAY and the reset value",
                          is_write ? "write" : "read", offset, resp, value));
+      end else begin
+        fail($sformatf("%s not accepted before the resets at offset %0d was answered %b",
+                       is_write ? "write" : "read", offset, resp));
       end
     end else if (status == DONE && !answered) begin
       fail($sformatf("%s cut by an AXI reset at offset %0d was answered", is_write ? "write" : "read", offset));
+    end else if (status == DONE && (resp != 2'b00 || (!is_write && value != old_value))) begin
+      fail($sformatf("%s answered before an AXI reset at offset %0d: %b data 0x%0h",
+                     is_write ? "write" : "read", offset, resp, value));
     end
 
     // Access in the first cycle after the reset, unless the cut access held the master
@@ -1255,7 +1343,10 @@ module spf_top_tb;
       else
         read_expect(target, 0, finished);
     end else if (which == 3) begin
-      read_expect(target, 0, 1'b1);
+      if (in_traffic)
+        read_expect(part_reg(0, 8'h24), 32'h0015_0123);
+      else
+        read_expect(target, 0, 1'b1);
     end else begin
       axi_read(target, value, resp, status, 1'b1);
       if (status != DONE || resp != 2'b00)
@@ -1329,6 +1420,80 @@ module spf_top_tb;
         write_ok(targets[i], saved[i]);
   endtask
 
+  // Overlapping resets cut an access to TOL[3][5] in every core cycle it spans,
+  // with the AXI reset first and then the core reset first. The second reset
+  // falls up to 7 cycles after the first, so that an answer raised in the first
+  // axi_clk cycles of a core reset can be taken before the AXI reset.
+  task automatic overlap_sweep();
+    logic [11:0] target;
+    longint start;
+    int span;
+    int parity;
+    string order;
+    string kind;
+    target = part_reg(3, 8'h14);
+    axi_step();
+    start = core_cycle;
+    write_ok(target, 32'h55, 1'b1);
+    span = int'(core_cycle - start);
+    for (int core_first = 0; core_first <= 1; core_first++)
+      for (int gap = 1; gap <= 7; gap++) begin
+        parity = 1 + gap % 2;
+        for (int is_write = 1; is_write >= 0; is_write--) begin
+          if (core_first)
+            order = $sformatf("core reset first, AXI reset %0d cycles later", gap);
+          else
+            order = $sformatf("AXI reset first, core reset %0d cycles later", gap);
+          if (is_write)
+            kind = "write";
+          else
+            kind = "read";
+          $display("[%0d] overlap sweep: %s, %s cut in each cycle, %0d or %0d accesses since the last reset",
+                   core_cycle, order, kind, parity, parity + 1);
+          for (int offset = 0; offset <= span + 2; offset++)
+            cut_access(3, target, 1'(is_write), parity, offset, 1'(core_first), gap);
+        end
+      end
+  endtask
+
+  // Overlapping resets in mid-traffic, cutting an access to BASE[3]. The writes
+  // before the cut access and its offset place the first reset between the end of
+  // window 1's pairs and the last stub of the segment.
+  task automatic overlap_traffic(input bit core_first, input int gap, input int index);
+    bit is_write;
+    string order;
+    string kind;
+    is_write = index % 2 == 0;
+    if (is_write)
+      kind = "write";
+    else
+      kind = "read";
+    if (gap == 0)
+      order = "core and AXI resets together";
+    else if (core_first)
+      order = $sformatf("core reset first, AXI reset %0d cycles later", gap);
+    else
+      order = $sformatf("AXI reset first, core reset %0d cycles later", gap);
+    load_segment("seg1");
+    driven_line = -1;
+    run_ops(PREFIX);
+    fork
+      drive_segment();
+      run_ops(1);
+      begin
+        wait (driven_line >= entry_close(3) + 8 || driver_done);
+        @(negedge core_clk);
+        $display("[%0d] %s in mid-traffic, %s of BASE[3] cut at offset %0d", core_cycle, order, kind, 2 + index);
+        cut_access(3, part_reg(3, BASE), is_write, 1 + (index / 2) % 2, 2 + index, core_first, gap, 1'b1);
+        if (last_entry < 1)
+          fail($sformatf("%0d windows sent before the resets, expected at least 2", last_entry + 1));
+      end
+    join
+    repeat (300) @(negedge core_clk);
+    check_segment_end();
+    expect_active = 1'b0;
+  endtask
+
   // Reset values seen by an access in the first cycle after a core reset
   task automatic check_reset_values(input bit now);
     read_expect(part_reg(1, 8'h14), 0, now);
@@ -1391,6 +1556,13 @@ module spf_top_tb;
 
     // Accesses cut in every cycle
     reset_sweep(which);
+
+    // Overlapping resets, both orders
+    if (which == 3) begin
+      overlap_sweep();
+      for (int index = 0; index <= 10; index++)
+        overlap_traffic(index > 5, index > 5 ? index - 5 : index, index);
+    end
 
     // Traffic again after the resets
     $display("[%0d] traffic after the resets", core_cycle);
