@@ -141,7 +141,8 @@ make -j 3 ci
 
 It runs `signoff` on both levels for the lock, design, testbench, coverage and mutants,
 the partition flow through global placement with its own checks, the floorplan and scan
-check, `signoff run --early` on both levels, and the bad inputs of the strict antenna
+check with its bad inputs (a flipped bank, a partition without chains), `signoff run
+--early` on both levels, and the bad inputs of the strict antenna
 check (`make measures-selftest-antenna`). `.ci/run` calls it.
 
 Runs and their records are in `runs/runs.rst`.
