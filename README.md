@@ -103,6 +103,14 @@ Open:
 - The clock tree step's `axi_clk` correction still overshoots once (+0.385, then
   -0.313 ns) and converges by repetition, not by a model of the padding; it stops the
   build over 0.06 ns.
+- The reset runs leave gaps: an SLVERR answer taken before a later AXI reset occurs only
+  with the core reset 7 cycles ahead, each overlapping reset in mid-traffic cuts one
+  offset of its access rather than every cycle, the first reset from the random start
+  checks no output before the later release, and the AXI response held with
+  `s_axi_bready` low is never reached (a branch of the AXI slave left uncovered).
+- The 48-cycle lookup budget is shown for the design workload's stimulus only. The
+  reference model drops seeds at the deadline for other evenly stepped stimuli, and for
+  some with at most one outer stub in every bin (specification, Workloads).
 - The Liberty check drives each view's clock pin as a lumped 0.2 pF load, which leaves a
   uniform offset of about 0.04 ns against sign-off (record `handoff-views`), 7 ps
   inside the tolerance at the partition's ports.
