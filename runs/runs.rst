@@ -671,3 +671,29 @@ design area (standard cells and macros inside the level's core).
      - 9 gates at ratios of 200.4 to 206.9, which may stand
      - not reported
      - ``release-1.1b``
+   * - ``release-1.1c``
+     - ``spf_sector``
+     - ``make signoff`` from an empty build folder on a replaced machine, started at
+       ``436f0a4`` and moved to ``a6e9461`` (testbench with overlapping resets,
+       documents, floorplan check; no layout stage input) during the partition's ECO;
+       SIGNOFF PASS (30 checks) and PASS with ``--release``; the new reset runs pass on
+       the synthesized and routed netlists; mutants 29 of 30
+     - +0.201 (sign-off)
+     - 0.0
+     - +0.046 (sign-off, fast)
+     - not recorded
+     - 0 (router), DRC clean
+     - 1,202,532 (sign-off cell area)
+     - ``release-1.1c``
+   * - ``release-1.1c``
+     - ``spf_top``
+     - same run; build identical in its figures to ``release-1.1b``; sign-off's
+       function checks passed (``gatesim`` 80 runs with the new reset cases, mutants
+       50 of 50), its verdict not reached when recorded
+     - +0.118 (sign-off timing report)
+     - not recorded
+     - +0.051 (sign-off timing report, fast)
+     - 0 (global route log)
+     - not recorded
+     - not recorded
+     - ``release-1.1c``

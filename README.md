@@ -19,7 +19,12 @@ signed off on the partition's hand-off views, the views that chip integration re
 The first run of release 1.1 (`release-1.1` at `f31ec0b`, record `release-1.1`) missed
 the bridge skew; the clock tree step was fixed before this run. Release 1.0
 (`7d557ea`, record `release-1.0`) was built and signed off on the partition's build
-views. The open items are listed below.
+views. Run `release-1.1c` (record `release-1.1c`) rebuilt release 1.1 from an empty
+build folder with the testbench of `a6e9461`: the partition passed sign-off and
+`--release` again, both levels' synthesized and routed netlists passed every bench run,
+the new overlapping resets included, and the top's build repeated `release-1.1b`'s
+figures; the top's sign-off verdict of that run was not reached when it was recorded.
+The open items are listed below.
 
 | Figure | Limit | `release-1.0` | `release-1.1b` |
 |---|---|---|---|
@@ -108,6 +113,10 @@ Open:
   offset of its access rather than every cycle, the first reset from the random start
   checks no output before the later release, and the AXI response held with
   `s_axi_bready` low is never reached (a branch of the AXI slave left uncovered).
+- Partition mutant 16 (bit 0 of `seed_zbin + 1` in the seed projector's `near_zbin`
+  inverted) survived in run `release-1.1c` and in CI, 29 of 30 against the bar of 26.
+  By reasoning it changes no output, since only bit 1 and the range of `near_zbin` are
+  read, so no test can catch it; sign-off's proof did not decide it in its time there.
 - The 48-cycle lookup budget is shown for the design workload's stimulus only. The
   reference model drops seeds at the deadline for other evenly stepped stimuli, and for
   some with at most one outer stub in every bin (specification, Workloads).
